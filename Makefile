@@ -1,0 +1,38 @@
+# Grouse-CRR build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_CONFIG := signoff/grouse_crr.toml
+PLACED_DB := build/flow/place/grouse_crr.odb
+JOBS ?= 8
+
+.PHONY: all test ci function early check-place selftest model
+
+all: flow-place
+
+include flow/flow.mk
+include model/murphi/model.mk
+
+# run the checks that every landing must pass
+test: ci
+
+ci: selftest function flow-place early check-place
+
+# judge the RTL and the testbench
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+# judge constraints and taps on the placed database
+early: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DB) --out build/signoff/early
+
+# hold the placed design to the floorplan and scan targets
+check-place: $(PLACED_DB)
+	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DB)
+
+# test the project's own checks and models
+selftest:
+	python3 model/test_crr_model.py
+	bash tb/unit/run_lane_test.sh
+	bash scripts/test_check_floorplan.sh

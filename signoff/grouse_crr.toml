@@ -1,0 +1,44 @@
+include = "signoff/grouse_crr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/grouse_crr.v"
+odb = "build/flow/final/grouse_crr.odb"
+gds = "build/flow/final/grouse_crr.gds"
+
+# functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/grouse_crr_func.sdc"]
+
+# scan shift mode
+[[mode]]
+name = "shift"
+sdc = ["constraints/grouse_crr_shift.sdc"]
+
+# context words A and B, two macros for each operation parity
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+# result headers and configuration read data
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+# operand staging banks
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]"]
+reason = "every host read is one aligned 256-byte INCR burst of four 64-byte beats"
