@@ -282,8 +282,9 @@ The operation is in ``rx_meta[55:48]``, and the context is in ``rx_data[63:0]``.
      -
 
 A valid write loads the context (word A), clears the operation's arrival bitmap (word B) and arms the operation. A write
-with any field outside its valid values still loads word A and clears word B, but leaves the operation unarmed, and
-counts in the invalid-write counter. FP64 supports only the sum, so an FP64 write with operator 1 or 2 is invalid.
+with any field outside its valid values still loads word A and clears word B, but leaves the operation unarmed, even if
+it was armed before, and counts in the invalid-write counter. FP64 supports only the sum, so an FP64 write with operator
+1 or 2 is invalid. Fields are read back as written, valid or not.
 
 Configuration read
 ~~~~~~~~~~~~~~~~~~
@@ -321,7 +322,9 @@ in ``tx_meta``.
 
 Each counter saturates at 65,535 and is cleared by the core reset. The context macros power up with random contents and
 are never cleared. Until an operation's first configuration write, word A reads back with bit 63 clear and the other
-bits undefined, and word B is undefined. After a core reset, word A keeps its last written value with bit 63 clear.
+bits undefined, and word B is undefined. After a core reset, words A and B keep their last values, with bit 63 of
+word A clear. A counter read includes its own framing error, if it has one. A request answered with ``HOST_RESET``
+counts in no counter.
 
 Processing order
 ----------------
@@ -515,11 +518,14 @@ While ``host_rst_n`` is low, ``axi_arvalid`` and ``axi_rready`` are low. The hos
 ``host_rst_n``, so every read outstanding when the reset starts is ended and returns no more data. The read queue is
 emptied, and the core's read credits are restored when the reset ends.
 
-The core domain goes on and answers every tag in ring order:
+The core domain goes on and answers every tag in ring order. Configuration packets and reserved kinds are not
+affected by a host reset. For requests:
 
 - A tag whose first host beat entered the reduction array before the reset is answered with eight beats. Beats that
-  entered the array carry their results. The remaining beats carry zero data. The last beat has ``HOST_RESET``, unless
-  all four host beats had entered the array, in which case the answer is a normal result.
+  entered the array carry their results. The remaining beats carry zero data. The last beat has ``HOST_RESET``, in
+  place of any SLVERR or DECERR of the beats that entered, unless all four host beats had entered the array, in which
+  case the answer is a normal result. Reads return in order, so at most one tag is part-way into the array at a host
+  reset.
 - A tag whose host read was issued or queued, with no host beat in the array, gets the one-beat ``HOST_RESET`` answer.
 - A request whose first beat arrives while the host domain is in reset, or that is decided while it is, gets the
   one-beat ``HOST_RESET`` answer and needs no read credit. It does not set its peer's bit.
