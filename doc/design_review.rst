@@ -1,0 +1,140 @@
+Grouse-CRR design review
+========================
+
+The architecture was reviewed before design work, from the requirements and the architecture alone, by working
+concrete cases through it and recomputing its budgets. Only faults that could be shown with a failing case were
+reported. Every finding was fixed in the architecture, and the fixes are part of the Grouse-CRR specification and the
+Grouse-CRR interface. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - serious
+     - With 63 tags in use and a slow host, a configuration read is followed next cycle by a request. The free-tag count
+       changed only at the decide stage and ``rx_ready`` is registered, so the request was accepted and its first four
+       beats overwrote the staging words of the oldest live tag. Six back-to-back configuration reads at 62 tags
+       reused live header words in the same way.
+     - The parser reserves a tag at the first beat of every request and configuration read. A duplicate keeps its tag
+       and frees it in ring order with no answer. ``rx_ready`` falls while enough tags remain for the packets still
+       in flight.
+     - ``test=ring_full``
+   * - DR-2
+     - serious
+     - ``axi_arready`` is low for 20 core cycles while requests arrive at cycles 0, 8 and 16. The third request
+       overwrote the second in the single issue register, so every later tag received the data of the next read and
+       the last tag received none.
+     - A host read queue of four entries, with one core-side credit per entry returned at the AR handshake. A request
+       is admitted only with a tag and a credit. During a host reset a request needs no credit and gets the error
+       result.
+     - ``test=stalls``, ``test=host_reset``, and the Murphi pipeline model with the credit wait
+   * - DR-3
+     - serious
+     - An idle ring, a host that answers within two host cycles, and a sender that pauses for 25 cycles after beat 3.
+       Host beats 2 and 3 entered the lanes before operand beats 4 to 7 were staged, and result beats 4 to 7 used the
+       previous owner's words with no error.
+     - Host beat ``k`` of tag ``t`` enters the array only when staged beats ``2k`` and ``2k+1`` of tag ``t`` are
+       written. The read data waits in the host FIFO.
+     - ``test=fast_host``
+   * - DR-4
+     - serious
+     - A core reset after beat 3 of a request. After the reset the parser took beat 4 as a first beat and decoded its
+       ``rx_meta`` as a header. A core reset during an answer restarted the credit counter while the receiver still
+       held beats that it had not credited.
+     - The port pipeline and the transmit receiver are reset with ``core_rst_n``, so neither holds half a packet or
+       old credits when the reset ends. The credit counter restarts at zero and the receiver advertises its buffer
+       again. This is a requirement on the chip, given in the interface and the integration notes.
+     - ``test=core_reset``
+   * - DR-5
+     - serious
+     - The context macros power up with random contents. The first request to an operation that was never configured
+       read armed as set and issued a host read to a random address, and in four-state simulation ``tx_valid`` and
+       ``axi_arvalid`` went unknown. After a core reset alone, stale bitmap bits dropped retries as duplicates for
+       ever.
+     - 256 armed flops in the match unit, cleared by the core reset and set by the configuration write that loads
+       word A and clears word B.
+     - ``test=core_reset`` (a request to a never-armed operation, a retry after a core reset), and the four-state
+       Icarus run
+   * - DR-6
+     - serious
+     - Host beats 0 and 1 of a tag are reduced and result beats 0 to 3 sent, and then ``host_rst_n`` falls. The only
+       error answer was one beat long, so the answer never got its last beat.
+     - An answer whose first beat has left is completed to eight beats with ``tx_last`` and ``HOST_RESET`` in
+       ``tx_status``. A tag not yet started gets the one-beat error result.
+     - ``test=host_reset`` (a host reset at each beat position of an answer)
+   * - DR-7
+     - serious
+     - A lane stage at SS: 909 ps less 25 ps uncertainty, 80 ps skew, about 84 ps clock to output and 30 ps setup
+       leaves 690 ps, or 657 ps after 5% OCV. A logic budget of 650 ps left about 7 ps for all wire.
+     - About 560 ps of cell delay per stage at SS in synthesis, with local skew inside a lane held to 30 ps. The FP64
+       depth follows from that budget.
+     - The synthesis timing report of each lane stage, and placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty included
+   * - DR-8
+     - serious
+     - The sign-off clock check holds port registers to the larger of 5% of the period and 30 ps from the domain
+       mean, which is 45 ps for ``core_clk``. With 6,300 sinks at 0 to 30 ps and 650 edge registers at 75 ps, the
+       skew met 80 ps but the edge registers were 54 ps from the mean of 21 ps.
+     - Port registers within 30 ps of their domain's mean arrival at SS and FF, as a target of the clock tree.
+     - The project's clock skew script after the tree is built (each domain's skew, and the port registers' offset
+       from the mean), and the clocks check of ``signoff run``
+   * - DR-9
+     - serious
+     - The kit needs 0.072 um on M6 and M7 between a reserved-track wire and any shape 0.033 um wide or more. A 0.16 um
+       via landing centred between reserved tracks is 0.032 um from each reserved wire. It met the first wording of
+       rule 3 but breaks the kit's spacing once the chip routes the track.
+     - The keep-out is the kit's spacing for the shape's width, so only minimum-width shapes fit between reserved
+       tracks. Power stacks are single-cut on tracks with ``k mod 4`` = 1 or 3, and clock trunks use double spacing at
+       minimum width.
+     - The rule check, seen to fail on a database with a wide landing beside a reserved track, then run on the
+       database after the power grid and on the routed database
+   * - DR-10
+     - serious
+     - With the staging row centred (x 40.8 to 137.7 um of a 178.5 um core), the two context pairs side by side at the
+       north edge spanned x 0 to 63.4 um and covered the part of the north edge where lane 0's ``axi_rdata`` pins and
+       host registers belong.
+     - The context pairs are stacked in one column about 32 um wide at the north-west corner, and the staging row
+       moves east to keep a 15 um channel to it. The lane band is checked against the first synthesis.
+     - The floorplan check (``check_floorplan.py``) and the placement density map
+   * - DR-11
+     - minor
+     - A sustained stream of one request and then one configuration read. The one-beat answer took an array slot in
+       phase A, so the next request waited for the next phase A, and the transmit rate fell to 0.80 beats per cycle
+       against 0.89 offered.
+     - One-beat answers bypass the array and join the result stream in ring order through a two-beat buffer ahead of
+       the transmit register.
+     - ``test=mixed`` (transmit rate equal to the offered rate)
+   * - DR-12
+     - minor
+     - At full rate each tag lives about 27 core cycles outside the host read, so 64 tags cover a host latency of only
+       up to about 485 core cycles (440 ns).
+     - None in the design, because the tag count follows from the staging size. The bound is stated in the
+       specification and the interface, and the sustained workload runs with a host latency of 300 core cycles.
+     - ``test=workload``, which prints the throughput figure
+   * - DR-13
+     - minor
+     - The host-domain toggle register, held in host reset, froze the staging phase. A beat waiting for its bank, and
+       the answers queued behind it, waited for the whole reset.
+     - A free-running phase register in the core domain, aligned from the host toggle register only while the host
+       domain is out of reset.
+     - ``test=host_reset`` (a host reset while a request is being staged and a configuration read waits behind it)
+   * - DR-14
+     - minor
+     - A configuration read at the head of an empty ring was ready one cycle after its commit, so the packetizer read
+       header word ``t`` at the edge that wrote it and sent old data in ``tx_meta``.
+     - The packetizer reads a header word no earlier than the cycle after it is written.
+     - ``test=ring_full`` (a configuration read into an empty ring, with ``tx_meta`` checked)
+   * - DR-15
+     - minor
+     - Reserved tracks lie at 0.016 um modulo 0.256 um from the origin, so straps centred on multiples of 0.256 um put
+       every via stack on a reserved track. No multiple of 0.256 um is on the M5 grid either.
+     - The M5 strap pitch is a multiple of 0.768 um. The stacks land on M7 tracks with ``k mod 4 = 1`` and M6 tracks
+       with ``k mod 4`` = 1 or 3, and offsets count from the die origin.
+     - The rule check on the database after the power grid, before placement (zero shapes on reserved tracks), and on
+       the routed database

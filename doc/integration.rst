@@ -1,0 +1,105 @@
+Grouse-CRR integration notes
+============================
+
+The NIC holds two instances of ``grouse_crr``, one for each network port. The instances share nothing, and each needs
+its own receive stream, transmit stream and AXI4 read port. The ports and the behaviour at them are specified in the
+Grouse-CRR interface, and the floorplan, clocks and power grid in the Grouse-CRR specification.
+
+Placement
+---------
+
+You must place both instances in orientation R0, with the receive pins on the west edge, the transmit pins on the east,
+the AXI pins on the north and the scan pins on the south. Rotation would swap the roles of M6 and M7 and move the
+reserved tracks off the chip's grid. A mirrored instance keeps its reserved tracks on the chip's grid only if the die
+width (for MY) or height (for MX) less 0.032 um is a multiple of 0.256 um, which the die size does not guarantee.
+
+Reserved tracks on M6 and M7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every fourth track on M6 and M7 is reserved for chip-level nets that cross the block. The block counts its tracks from
+its own die origin, at the kit's offset of 0.016 um and pitch of 0.064 um, and leaves track ``k`` to the chip when
+``k mod 4 = 0``. The reserved tracks are therefore at 0.016 + 0.256m um from the block's origin in x (M7) and in y
+(M6).
+
+You must place each instance so that its die origin lands on the chip's reserved-track grid. With the chip's tracks at
+the same offset and pitch, counted from the chip's origin, the x and y placement offsets must be multiples of 0.256 um.
+
+Your crossing nets must use exactly those tracks, as minimum-width (0.032 um) wires. The block keeps its shapes only the
+kit's spacing away from a minimum-width wire on a reserved track, which is 0.032 um for its own minimum-width shapes. A
+wider chip wire needs 0.072 um and will break the kit's spacing against the block's shapes. The block's rule check
+covers only minimum-width wires on the reserved tracks, so any other chip shape over the block must be checked by the
+chip's DRC on the merged layout.
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid, so you can route no signal over it on M8 or M9.
+
+Supplies
+~~~~~~~~
+
+The supply pins (VDD and VSS) are on M9. The block meets its static IR-drop limit of 2.5% of the supply on each rail
+measured from those pins. The drop of the chip's own grid down to the pins adds to it, so the chip budget must leave
+room for both.
+
+Clocks
+------
+
+``host_clk`` must be ``core_clk`` divided by two at the clock generator, so that every rising edge of ``host_clk``
+coincides with a rising edge of ``core_clk``. The block times the two clocks together, and signals cross between its
+domains on ordinary timed paths of one core period with no synchronizer. Any offset between the two rising edges at
+the block's pins therefore comes straight out of those paths.
+
+You must balance the insertion delays of both clocks from the generator to the block's pins, so that their rising edges
+are aligned at the pins within the chip's skew budget. Inside the block the host tree is balanced to the core tree
+within 30 ps. The block does not need a particular phase of the divider at reset, because it finds the phase from its
+own host-domain register.
+
+In scan shift both clocks run at 10 ns (100 MHz) and ``scan_en`` is high. In functional operation ``scan_en`` must be
+held low.
+
+Resets
+------
+
+Each reset is synchronous to its own clock and active low. You must drive ``core_rst_n`` from a flop on ``core_clk`` and
+``host_rst_n`` from a flop on ``host_clk``. The minimum lengths are given in the Grouse-CRR interface, section Clocks
+and resets.
+
+The neighbours of each clock domain must be reset with it:
+
+- The port pipeline that drives the receive stream and the receiver of the transmit stream are reset with
+  ``core_rst_n``. Neither may hold half a packet or old credits when the reset ends.
+- The host interconnect that serves the AXI read port is reset with ``host_rst_n``. Every read outstanding when the
+  reset starts must be ended, and no data of it may return afterwards.
+
+If these peers are not reset together with the block, a core reset can leave a packet half received or credits
+uncounted, and a host reset can leave old read data on its way to the block.
+
+AXI4 read port
+--------------
+
+The block is a read-only AXI4 master with a 48-bit address and 512-bit data. It does not have the signals below, which
+you must tie at the chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Signal
+     - Value
+   * - ``ARID``
+     - A constant, different for the two instances if they share an interconnect port. Every read of one instance
+       must carry the same ID, because the block relies on the data returning in issue order.
+   * - ``ARLOCK``, ``ARQOS``, ``ARREGION``
+     - 0
+   * - ``ARCACHE``, ``ARPROT``
+     - The values that the chip uses for reads of host memory
+   * - ``RID``
+     - Not connected. The interconnect must route each instance's read data back to it by ID or by port.
+   * - ``RLAST``
+     - Not connected. The block counts the four beats of each burst itself.
+   * - Write channels (AW, W, B)
+     - ``AWVALID`` and ``WVALID`` tied to 0 and ``BREADY`` to 1, if the interconnect port has them
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Each chain lies within one clock domain,
+so the block needs no lockup latch.

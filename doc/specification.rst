@@ -1,0 +1,685 @@
+Grouse-CRR specification
+========================
+
+Grouse-CRR is the collective reduction responder of the fabric NIC. It takes read-and-reduce requests from one network
+port, reads the matching 256-byte segment from host memory, adds it to the operand that the request carries, and
+returns the results in request order. The NIC holds two instances, one for each port. The block is one flat level,
+``grouse_crr``, built on ASAP7 for a 1.1 GHz core clock, with about 50,000 standard cells and nine SRAM macros. It has
+no hardened partition, because a flat run of this size fits the machine and needs no timing or IR-drop budget between
+levels.
+
+What the block does at its ports, including the packet formats, the answers and their order, is specified in the
+Grouse-CRR interface. This document describes how the block is built.
+
+Data flow
+---------
+
+A request is eight 256-bit operand beats on the receive stream, with its header on ``rx_meta`` of the first beat.
+Because the header has no beat of its own, the stream carries one operand beat per cycle, and every later stage is
+built to move one 256-bit beat per core cycle.
+
+#. The ingress parser registers each beat, decodes the header and passes it to the match unit. It reserves a tag when it
+   accepts the first beat of a request or a configuration read, and writes the eight operand beats into operand staging
+   under that tag. Configuration packets are single beats and go to the match unit.
+#. The match unit reads the operation's context, checks the peer against the peer count and the arrival bitmap, and
+   sets the peer's bit. A request whose bit is already set is a duplicate and is dropped. An accepted request commits
+   its tag and issues exactly one host read.
+#. Host fetch issues a 256-byte AXI4 read (four 512-bit beats) on the host clock and hands the data to the core clock.
+#. The reduction array adds one 512-bit host beat to two staged beats over two core cycles, 256 bits per cycle.
+#. The result packetizer sends the eight result beats on the transmit stream, with the result header read from the
+   header macro.
+
+At full rate the block accepts one beat and sends one result beat per core cycle, which is 256 bits in 0.909 ns or
+281.6 Gb/s.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 10 56
+
+   * - Unit
+     - Instance
+     - Clock
+     - Function
+   * - Ingress parser
+     - ``u_ingress``
+     - core
+     - Receive stream, header and configuration decode, tag reservation, staging writes with bank alignment
+   * - Match unit
+     - ``u_match``
+     - core
+     - 256 contexts in four 128x64 macros, 256 armed flops, bitmap update with bypass, duplicate drop, tag commit
+   * - Host fetch, core side
+     - ``u_fetch_core``
+     - core
+     - Read credits, read request hand-over, read data hand-over to the array
+   * - Host fetch, host side
+     - ``u_fetch_host``
+     - host
+     - AXI4 read master, read queue of four, read data FIFO, beat count and response of each read
+   * - Operand staging
+     - ``u_staging``
+     - core
+     - 512 beats of 256 bits in four 256x128 single-port macros, phase scheme
+   * - Reduction array
+     - ``u_array``
+     - core
+     - ``LANES`` lanes of 64 bits (``u_lane_0`` onwards), FP64 add and INT64 sum, minimum and maximum
+   * - Result packetizer
+     - ``u_packetizer``
+     - core
+     - Ordered answers, header macro, transmit credit counter, one-beat answer buffer, transmit stream
+
+Every SRAM and clock gate sits behind a wrapper. The clock gate wrapper is ``crr_clock_gate`` around the
+kit's ``ICGx2_ASAP7_75t_L``, with its ``test_enable`` tied to ``scan_en`` everywhere.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 7 22 16 21
+
+   * - Group
+     - Macro
+     - Count
+     - Instances
+     - Size each
+     - Contents
+   * - Contexts
+     - ``fakeregfile_128x64``, 1R1W
+     - 4
+     - ``u_context_even_word_a``, ``u_context_even_word_b``, ``u_context_odd_word_a``, ``u_context_odd_word_b``
+     - 8.36 x 33.6 um, 280.9 um\ :sup:`2`
+     - Word A (base address, peer count, datatype, operator) and word B (arrival bitmap) of 128 operations each,
+       banked by operation parity
+   * - Result headers
+     - ``fakeregfile_64x64``, 1R1W
+     - 1
+     - ``u_header_ram``
+     - 8.36 x 28.0 um, 234.1 um\ :sup:`2`
+     - One 64-bit header per tag, or the word returned by a configuration read
+   * - Operand staging
+     - ``fakeram_256x128``, single port
+     - 4
+     - ``u_bank0_low``, ``u_bank0_high``, ``u_bank1_low``, ``u_bank1_high``
+     - 16.72 x 84.0 um, 1,404.5 um\ :sup:`2`
+     - Bank 0 holds even operand beats and bank 1 odd beats. The low macro holds bits 127:0 (lanes 0 and 1), the high
+       macro bits 255:128 (lanes 2 and 3).
+
+Each wrapper holds its macro as ``u_macro``. The macros take 5,617.9 um\ :sup:`2` for staging, 1,123.6 um\ :sup:`2`
+for contexts and 234.1 um\ :sup:`2` for headers, 6,976 um\ :sup:`2` in all. The project supplies simulation models for
+all three macros, because the kit's regfile models have other ports.
+
+The macros power up with random contents and are never cleared. For this reason the match unit holds an armed flop
+for each of the 256 operations. The core reset clears them, and the configuration write that loads word A and clears
+word B sets the flop (or leaves it clear for an invalid write). A context is used only while its armed flop is set.
+
+A macro gives its read data about 0.22 ns after the clock, and the derate for a typical-only view adds 10%, so about
+0.24 ns of the cycle is gone before the data leaves the macro. Read data is therefore registered before any logic of
+note. The kit's fakeram views are abstract and typical only, so every timing and power figure that passes through a
+macro is an estimate.
+
+Tags and ordering
+-----------------
+
+Tags are the 64 entries of a ring. Every request, configuration read and packet of reserved kind takes the next tag in
+arrival order, whether it is later accepted, rejected or dropped. The parser reserves the tag when it accepts the
+packet's first beat, so a packet that arrives one cycle behind another never shares its tag.
+
+Tag ``t`` owns staging words ``4t`` to ``4t+3`` in each bank and header word ``t``. Staging is written only under a
+reserved tag. All host reads carry one AXI ID, so host data returns in issue order, and the packetizer answers tags
+strictly in ring order. A tag is freed when the last beat of its answer leaves. A duplicate keeps its tag and frees it
+in ring order with no answer, because a configuration read can follow it by one cycle and a tag given back early would
+break the ring order. The duplicate returns its read credit at the decide stage.
+
+``rx_ready`` is driven from a register, so it takes effect one cycle late. It falls while the free tags are no more than
+the first beats that can still be accepted before it takes effect.
+
+Match pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Core cycle
+     - Stage
+     - Work
+   * - 0
+     - receive
+     - The first beat and ``rx_meta`` are in the input register.
+   * - 1
+     - parse
+     - Decode, and the context address goes to both macros of the operation's bank.
+   * - 2
+     - read
+     - Words A and B are read. A write to the same context in this cycle or in the two before is forwarded.
+   * - 3
+     - decide
+     - Armed, range and duplicate checks, the new bitmap, tag commit.
+   * - 4
+     - issue
+     - The host address is formed and the read request is registered for the host clock.
+   * - 5 or 6
+     - host
+     - The host domain captures the request at the next host rising edge and drives ``axi_arvalid``.
+
+Requests are at least eight cycles apart, but configuration packets are single beats, so a configuration write and a
+request to the same operation can meet in any pair of stages. The bypass covers every such pair. The two macros of a
+context are always written in the same cycle, and a request sees the bitmap update of the request ahead of it in the
+cycle of its own context read. The order that results is given in the Grouse-CRR interface, section Processing order.
+
+The match pipeline never stalls. These are the only waits in the design:
+
+- The parser holds a packet while it has no free tag, or, for a request, no read credit.
+- The host FIFO holds a beat until its staged beats are written and the transmit credits of its two result beats are
+  reserved.
+- The packetizer reads a header word no earlier than the cycle after it is written.
+
+Operand staging and the phase scheme
+------------------------------------
+
+The staging macros are single-port, so reads and writes are split by the phase of the host clock. A phase register in
+the core domain toggles every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Core cycle
+     - Bank 0
+     - Bank 1
+     - Array input
+   * - A
+     - after a host rising edge
+     - read
+     - written
+     - ``axi_rdata[255:0]`` of host beat ``k`` with staged beat ``2k``
+   * - B
+     - the other
+     - written
+     - read
+     - ``axi_rdata[511:256]`` of host beat ``k`` with staged beat ``2k+1``
+
+Operand beat ``i`` of tag ``t`` is written to bank ``i mod 2`` at word ``4t + i/2`` (integer division), with bits 127:0
+in the low macro and bits 255:128 in the high macro. The ingress holds a beat for one cycle when its bank cannot be
+written in the cycle it arrives. This delays a request by a cycle but never stalls a full-rate stream, because the beats
+alternate between the banks as the phases alternate.
+
+Host beat ``k`` of tag ``t`` enters the array only when staged beats ``2k`` and ``2k+1`` of tag ``t`` have been
+written. The host read is issued before the operand has arrived, to meet the latency limit, so a fast host can return
+data while the sender pauses in the middle of a request. The read data then waits in the host FIFO.
+
+The phase register is aligned from a toggle register in the host domain only while the host domain is out of reset.
+During a host reset it keeps toggling, so staging and the answers queued behind it go on.
+
+Host fetch
+----------
+
+A request is admitted only with a free tag and a read credit. The host domain holds a queue of four read requests, and
+the core holds one credit for each entry. A credit is spent when the parser admits a request. It is returned when the
+read is handshaked on the AR channel, or at the decide stage when the request issues no read. The queue passes a request
+straight through when it is empty. While the host domain is in reset, a request takes no credit and is rejected at the
+decide stage.
+
+Every read is one 256-byte INCR burst of four 64-byte beats, so ``axi_arlen``, ``axi_arsize``, ``axi_arburst`` and
+``axi_araddr[7:0]`` are constants. Up to 64 reads are outstanding, one for each tag. The host side counts the four beats
+of each read itself and keeps the worst response of the read for ``tx_status``.
+
+The host domain buffers read data in a FIFO of at least four 512-bit entries. ``axi_rready`` is driven from a register
+and falls while the FIFO is nearly full. Signals between the host and core domains are ordinary timed paths of one core
+period, with no synchronizer (see Clocks and modes).
+
+Reduction array
+---------------
+
+The array has ``LANES`` lanes of 64 bits. Lane ``e`` takes element ``e`` of a beat, and each lane does FP64 addition
+with round to nearest even and INT64 sum, minimum and maximum, as defined in the Grouse-CRR interface, section
+Arithmetic. ``LANES`` may be 2, 3 or 4. Only four lanes reduce one beat per cycle. With fewer lanes a beat takes two
+cycles and the rate halves to 140.8 Gb/s. The block is built with ``LANES`` = 4.
+
+The array never stalls, because its input waits for transmit credits (see Flow control and credits). Each lane stage
+has its own clock gate, enabled while a beat is in the stage or entering it.
+
+The FP64 adder sets the depth of a lane. It is cut into stages of no more than about 560 ps of cell delay at SS in
+synthesis, which is the stage budget derived in Clocks and modes. The INT64 unit is delayed to the same depth, so both
+datatypes leave a lane in the same cycle.
+
+Flow control and credits
+------------------------
+
+The transmit stream is credit-based. The packetizer holds a counter that each ``tx_credit`` pulse raises by one and
+each beat sent lowers by one. Credits are reserved in ring order, before a beat enters the array, so a later result
+never takes the credits that an earlier answer needs.
+
+One-beat answers (configuration reads and the error results) do not pass through the array. They join the result
+stream in ring order through a two-beat buffer ahead of the transmit register. A configuration read between two
+requests therefore does not cost the array a staging phase.
+
+The receive side is held by ``rx_ready`` for the reasons listed in the Grouse-CRR interface, section Flow control. The
+read queue and its credits are described under Host fetch.
+
+Resets
+------
+
+Each reset is synchronous to its own clock, and every flop with a reset uses the reset of its own domain. The behaviour
+at the ports and the minimum reset lengths are in the Grouse-CRR interface, sections Resets and Clocks and resets.
+
+A core reset alone clears the armed flops, the tag ring, the match pipeline, the transmit credit counter, the packetizer
+and the counters. In the host domain it empties the read queue, and the host side goes on accepting and discarding the
+read data of reads already handshaked. A host reset alone ends every outstanding read and empties the queue. The core
+domain answers each affected tag in ring order, and the core's read credits are restored when the host reset ends.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Registers
+   * - ``core_clk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - All but the AXI interface
+   * - ``host_clk``
+     - 1.818 ns, rising edges aligned with ``core_clk``
+     - 10 ns
+     - AXI registers, read queue and read data FIFO
+
+The host clock is divided from the core clock at the clock generator. Both clocks are declared on their ports with
+aligned waveforms and are timed together, and a crossing between them is an ordinary timed path of one core period.
+No clock is asynchronous. Mode ``func`` holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 with every clock at
+10 ns. Both modes use 25 ps of setup uncertainty and 8 ps of hold uncertainty, with 5% OCV. Setup is timed at SS
+(0.63 V, 100 C) and hold at SS and FF.
+
+Stage budget
+~~~~~~~~~~~~
+
+The tightest paths are inside a lane, where the clock tree holds local skew to 30 ps. Elsewhere the skew target of the
+whole domain applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Inside a lane
+     - Anywhere in a domain
+   * - Core period
+     - 909 ps
+     - 909 ps
+   * - Setup uncertainty
+     - -25 ps
+     - -25 ps
+   * - Skew
+     - -30 ps
+     - -80 ps
+   * - Clock to output (about)
+     - -84 ps
+     - -84 ps
+   * - Setup time
+     - -30 ps
+     - -30 ps
+   * - Left for the data path
+     - 740 ps
+     - 690 ps
+   * - After 5% OCV (divide by 1.05)
+     - 705 ps
+     - 657 ps
+
+A stage with about 560 ps of cell delay at SS in synthesis leaves about 145 ps inside a lane, and about 97 ps
+elsewhere, for wire and for the buffers that placement adds. Synthesis is driven to that stage budget.
+
+Clock tree
+~~~~~~~~~~
+
+The skew target of 80 ps covers a whole domain, macro clock pins included. The tree has these further targets:
+
+- The host tree's insertion delay is balanced to the core tree's within 30 ps, so that crossings keep their full period.
+- The registers on port paths are clocked within 30 ps of their domain's mean arrival, at SS and at FF. The sign-off bar
+  is the larger of 5% of the period and 30 ps, which is 45 ps for ``core_clk`` and 91 ps for ``host_clk``. The port
+  registers must not be left at the tail of the tree, where the domain skew alone would allow them.
+- Local skew inside a lane is held to 30 ps.
+
+Flops and clock buffers are LVT. SLVT is used for at most 32% of the cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input is registered at its first flop and every output is driven from a flop, because the external budgets leave
+one core period or less inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside the block
+     - Left inside, less setup uncertainty
+   * - ``rx_*`` inputs
+     - ``core_clk``
+     - 360 ps input delay
+     - 524 ps
+   * - ``tx_*`` outputs
+     - ``core_clk``
+     - 400 ps output delay
+     - 484 ps
+   * - ``axi_*`` inputs and outputs
+     - ``host_clk``
+     - 900 ps input and output delay
+     - 893 ps
+
+Latency
+-------
+
+When nothing waits ahead of it, a request's first beat is accepted at core edge 0, and ``axi_arvalid`` is driven from
+a host register loaded at core edge 5 or 6, whichever is a host rising edge (see Match pipeline). A request therefore
+reaches the host read port within six core cycles, two inside the limit of eight.
+
+At full rate a new request arrives every eight cycles, and each tag lives about 27 core cycles outside the host read.
+The 64 tags, of eight beats each, hold 512 cycles of traffic, so they cover a host read latency of up to 512 - 27 = 485
+core cycles, or 440 ns. Beyond that the rate follows the host. The sustained workload runs with a host latency of 300
+core cycles, 185 cycles inside the bound.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.25:1 with its long sides north and south, sized for a starting utilization of 56%
+with the macros counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - Scan flops, 10,000 at 0.36 um\ :sup:`2`
+     - 3,600 um\ :sup:`2`
+   * - Other cells, 40,000 at 0.09 um\ :sup:`2`
+     - 3,600 um\ :sup:`2`
+   * - Macros
+     - 6,976 um\ :sup:`2`
+   * - Total placed area
+     - 14,176 um\ :sup:`2`
+   * - Core at 56%
+     - 25,314 um\ :sup:`2`
+   * - Core at 1.25:1
+     - 177.9 x 142.3 um
+
+The first outline is 178.5 x 142.8 um (25,490 um\ :sup:`2`, 55.6%), rounded to whole rows and sites by the floorplan
+script. The figures below are for that outline, in core coordinates. The first synthesis sets the final outline.
+
+The floorplan follows the data flow. The receive stream enters on the west, the host data comes down from the north, the
+staging data comes up from the south, and the results leave on the east. The 512-bit host bus and both staging banks
+converge on the lanes, so the host strip, the lanes and the staging row are stacked north to south, lane by lane.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro has its pins on its west edge in orientation R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Group
+     - Instances, west to east
+     - Orientation
+     - Placement
+   * - Staging row
+     - ``u_bank0_low``, ``u_bank1_low``, ``u_bank0_high``, ``u_bank1_high``
+     - MY, R0, MY, R0
+     - Flush with the south core edge. The two macros of each pair face a 15 um channel that holds the bank's read and
+       write registers, and the backs of the two pairs abut.
+   * - Contexts
+     - word A, word B of each bank, even and odd pairs stacked north to south
+     - MY, R0
+     - One column 31.7 um wide (8.36 + 15 + 8.36) and 67.2 um tall, flush with the north and west core edges
+   * - Header
+     - ``u_header_ram``
+     - R0
+     - Flush with the south and east core edges, pins facing west
+
+The staging row is 96.9 um wide (four macros of 16.72 um and two channels of 15 um) and 84 um tall. Centred, it would
+start at x = 40.8 um, but the context column reaches down to y = 75.6 um, below the top of the row, so the row must keep
+a 15 um channel to the column. It therefore starts at x = 46.7 um and ends at 143.6 um. The header macro then stands at
+x = 170.1 um, 26.5 um from the row.
+
+Every macro keeps a 2 um halo, and is never rotated by 90 degrees. Channels beside macros are at least 15 um wide, or
+the macros abut, because shorter rows get no tap cell.
+
+The units are placed as follows:
+
+- The lanes stand above the staging row, lanes 0 and 1 over the low pair and lanes 2 and 3 over the high pair.
+- Host fetch is a strip under the north edge, east of the context column.
+- The ingress parser and the match unit stand west of the staging row, below and beside the context column.
+- The packetizer stands east of the staging row, around the header macro.
+
+The band between the staging row and the host strip is only about 45 um tall. The lanes must fit in it at about 65%
+density. If the first synthesis shows that they do not, the lanes spread east and west of the staging row before the
+outline changes.
+
+Pin placement
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 8 52
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Placement
+   * - Receive stream (``rx_*``)
+     - west
+     - M4
+     - 323
+     - Below the context column
+   * - Transmit stream (``tx_*``)
+     - east
+     - M4
+     - 327
+     - Beside the packetizer
+   * - AXI read address (``axi_ar*``)
+     - north
+     - M5
+     - 63
+     - Just east of the context column
+   * - AXI read data (``axi_r*``)
+     - north
+     - M5
+     - 516
+     - ``axi_rdata[64e+63:64e]`` and ``axi_rdata[64e+319:64e+256]`` above lane ``e``
+   * - Clocks and resets
+     - north
+     - M5
+     - 4
+     - Centre of the edge
+   * - Scan (``scan_*``)
+     - south
+     - M5
+     - 33
+     - Clear of the staging row and the header macro
+
+No pin is on M6 or M7.
+
+Manufacturability rules
+-----------------------
+
+The product sets three rules on top of the kit. A Python set-up script applies them to a run-time copy of the kit's
+settings, and they only tighten it. A Python check on the routed database counts trunk wiring below M6 beyond pin
+access, padding overlaps and block shapes too close to reserved tracks. Each count must be zero.
+
+#. Clock trunks route on M6 and M7 only. A trunk is every clock net from the root to the last buffer level before the
+   leaf clusters, and nets that feed clock gates count as trunk. The flow gives these nets the layer range M6 to M7.
+#. Cells with five or more input pins get one site of placement padding on each side. The cells are listed from the
+   Liberty files, and the padding holds in every placement and legalization step. Only a filler cell may stand in a
+   padding site.
+#. Every fourth track on M6 and M7 is reserved for chip-level nets that cross the block, and the block's track grid
+   leaves it out.
+
+Reserved tracks
+~~~~~~~~~~~~~~~
+
+Tracks on M6 and M7 are counted from the die origin, not the core origin, with the kit's offset of 0.016 um and pitch
+of 0.064 um. Track ``k`` is at 0.016 + 0.064k um and is reserved when ``k mod 4 = 0``, which puts the reserved tracks
+at 0.016 + 0.256m um on both layers.
+
+No block shape (signal or clock wire, via landing, pin or power shape) may come closer to a minimum-width wire on a
+reserved track than the kit's spacing for the shape's width. That is 0.032 um for a shape of minimum width (0.032 um)
+and 0.072 um for any wider one. Two reserved wires leave 0.224 um between them, and the kit allows no width between
+0.032 um and 0.16 um on these layers. A 0.16 um shape would need 0.16 + 2 x 0.072 = 0.304 um, so only minimum-width
+shapes fit between reserved tracks. Clock trunks, which would usually be widened, therefore use a non-default rule of
+minimum width with double spacing.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has the M1 and M2 rails of the rows, vertical M5 straps
+over the cells and macros, and M8 and M9 straps, with the block's supply pins on M9. M6 and M7 carry no straps, so each
+M5 strap reaches M8 through single-cut via stacks whose M6 and M7 landings are minimum-width shapes beside the reserved
+tracks.
+
+Via stacks
+~~~~~~~~~~
+
+A stack's M7 landing stands on an M7 track with ``k mod 4 = 1`` (x = 0.080 + 0.256m um), and its M6 landing on an M6
+track with ``k mod 4`` = 1 or 3 (y = 0.080 + 0.128m um). Tracks with ``k mod 4 = 2`` are left out, because a stack there
+would put its cuts 0.032 um from those of a stack on the next track, below the kit's cut spacing of 0.034 um.
+
+The straps cannot simply be centred on multiples of 0.256 um. Such a centre is 0.016 um from a reserved track, and no
+multiple of 0.256 um is on the M5 grid (0.012 + 0.048n um). The M5 tracks and the M7 tracks with ``k mod 4 = 1`` repeat
+together every 0.768 um, the least common multiple of 0.048 and 0.256 um, which is 16 M5 tracks or three groups of four
+M7 tracks. The M5 strap pitch is therefore a multiple of 0.768 um, so every strap stands in the same relation to the
+reserved tracks. The closest pair is the M5 track at 0.588 um and M7 track 9 at 0.592 um. A strap centred at
+x = 0.588 + 0.768j um carries its stack column 0.004 um east of its centre, on M7 track 9 + 12j, which has
+``k mod 4 = 1``.
+
+The M8 straps run east to west, and their stacks land on odd M6 tracks. The M8 tracks (0.116 + 0.080n um) and the odd M6
+tracks repeat together every 0.640 um, and the closest pair is the M8 track at 0.596 um and M6 track 9 at 0.592 um. An
+M8 strap pitch that is a multiple of 0.640 um keeps every strap on the M8 grid and every stack row on an odd M6 track.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The static drop must stay within 2.5% of the supply on each rail, which is 17.5 mV on VDD and on VSS at the typical
+corner (0.70 V). The macros draw 23.5 mW at 1.1 GHz, or 33.6 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power each
+     - Power
+   * - ``fakeram_256x128``
+     - 4
+     - 3.5 mW
+     - 14.0 mW
+   * - ``fakeregfile_128x64``
+     - 4
+     - 2.0 mW
+     - 8.0 mW
+   * - ``fakeregfile_64x64``
+     - 1
+     - 1.5 mW
+     - 1.5 mW
+
+The cell power comes from the activity of the sustained workload. The staging row draws 20 mA of macro current, the
+largest load in one place, and is the first place to look when the drop is high.
+
+The first budget splits the 17.5 mV of each rail between the levels of the grid. The single-cut stacks are the weakest
+link between M5 and M8, so they get a large share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+   * - M9 and M8 straps, from the supply pins
+     - 4.0 mV
+   * - Via stacks and M5 straps
+     - 6.0 mV
+   * - M1 and M2 rails, down to the cell pins
+     - 7.5 mV
+
+Scan
+----
+
+Every flop is a scan flop, with a synchronous reset where it has one. The flow swaps the scan flops in after synthesis
+and stitches the chains by placement, each within one clock domain, so no chain needs a lockup latch. Chains are
+balanced to about 800 flops or fewer and use the 16 scan ports (``scan_in[15:0]``, ``scan_out[15:0]``). The estimate of
+10,000 flops needs at least 13 chains, and 16 balanced chains hold about 625 flops each. The chains are shared between
+the two domains in proportion to their flop counts. A load of 800 flops takes 8 us at the 100 MHz shift clock.
+
+In the RTL, ``scan_in`` is unused and ``scan_out`` is tied low. Clock gates are the kit's ICG behind ``crr_clock_gate``
+with the test enable tied to ``scan_en``, so every gated flop is clocked in mode ``shift``. They gate the lane stages,
+the host read data registers and the other wide registers with an enable.
+
+Verification
+------------
+
+The reference model is a Python model of the Grouse-CRR interface. It takes the packets and the host responses and
+gives every answer and every host read, and the testbench compares the block with it beat by beat.
+
+The message protocol (requests, duplicates, configuration writes and reads, host reads and their errors, answers and
+credits) and the match pipeline are model-checked in Murphi. One model follows the messages, and the other follows the
+match pipeline cycle by cycle with its tables and only the stalls and bypasses given here. They check ordering, that no
+request is answered twice, that results carry the right data, and freedom from deadlock. You run them with
+``make model``. Each counterexample they find becomes a testbench run.
+
+The testbench (``grouse_crr_tb``) is self-checking and written from the Grouse-CRR interface. You select a run with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - Sustained traffic with a host latency of 300 core cycles. It prints the throughput (at least 281.6 Gb/s) and
+       gives the activity for power.
+   * - ``latency``
+     - ``axi_arvalid`` within eight core cycles of an accepted first beat, with nothing ahead
+   * - ``collisions``
+     - Configuration writes, reads and requests to one operation at every spacing, and duplicates
+   * - ``ring_full``
+     - Slow host with 62 and 63 tags in use, back-to-back configuration reads, and a configuration read into an empty
+       ring with ``tx_meta`` checked
+   * - ``stalls``
+     - Long ``axi_arready`` stalls at full offered rate, ``axi_rvalid`` gaps and transmit credit starvation
+   * - ``fast_host``
+     - A host that answers at once, with ``rx_valid`` gaps inside requests
+   * - ``mixed``
+     - Alternating requests and configuration reads, with the transmit rate equal to the offered rate
+   * - ``errors``
+     - Every error status, AXI errors on each beat, framing errors, invalid writes and the counters
+   * - ``core_reset``
+     - Core resets in mid-request and mid-answer with the stream peers reset alongside, a request to a never-armed
+       operation, a retry after the reset, and a packet in the first cycle after the reset
+   * - ``host_reset``
+     - Host resets at each beat position of an answer, while a request is being staged, and with requests arriving
+       during the reset
+   * - ``reset_random``
+     - Both resets at their minimum length, alone and together, from a random state and in each cycle of a transfer
+       between the clocks
+   * - ``vectors``
+     - FP64 and INT64 vectors through the whole block, including rounding, subnormals, zeros, infinities and NaNs
+
+Sign-off uses the installed ``signoff`` command with the configuration in ``signoff/``. It runs the testbench on the
+RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, timing in both modes at SS and FF with
+extracted parasitics, the port budgets and the clocks, the layout, the power grid and the static IR drop. CI runs
+``signoff run --only lock,design,bench`` and ``signoff run --early`` on the placed database. The project's own scripts
+cover the rest:
+
+- a scan shift simulation through every chain,
+- a four-state simulation in Icarus, in which no control output is unknown after reset,
+- the clock skew report of each domain, with the port registers' offset from the domain mean,
+- the manufacturability rule check, on the database after the power grid and on the routed database,
+- the floorplan check of utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
