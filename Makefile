@@ -36,3 +36,4 @@ selftest:
 	python3 model/test_crr_model.py
 	bash tb/unit/run_lane_test.sh
 	bash scripts/test_check_floorplan.sh
+	bash scripts/test_check_vt_mix.sh

@@ -42,3 +42,49 @@ reason = "scan flops are swapped in and the chains stitched by the flow after sy
 what = "constant_output"
 names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]"]
 reason = "every host read is one aligned 256-byte INCR burst of four 64-byte beats"
+
+# receive ready and transmit credit take the core streams' budgets
+[[timing.port]]
+name = "rx_ready"
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "tx_credit"
+input_ns = [0.0, 0.36]
+
+# resets, each from a flop of the reset controller on its own clock
+[[timing.port]]
+name = "*_rst_n"
+input_ns = [0.0, 0.36]
+
+# scan ports, against the clock of their chain
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.40]
+
+# functional budgets kept in shift mode
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.90]
+output_ns = [0.0, 0.90]
+
+# board side of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4

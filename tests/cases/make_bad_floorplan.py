@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+# Bad floorplans for the floorplan check
+
+import os
+import sys
+
+import odb
+
+source, folder = sys.argv[1], sys.argv[2]
+os.makedirs(folder, exist_ok=True)
+
+
+def load():
+    db = odb.dbDatabase.create()
+    odb.read_db(db, source)
+    return db, db.getChip().getBlock()
+
+
+# rotate the first staging macro by 90 degrees
+db, block = load()
+macro = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128")
+status = macro.getPlacementStatus()
+x, y = macro.getLocation()
+macro.setPlacementStatus("PLACED")
+macro.setLocationOrient("R90")
+macro.setLocation(x, y)
+macro.setPlacementStatus(status)
+target = os.path.join(folder, "rotated_macro.odb")
+odb.write_db(db, target)
+print(f"bad floorplan: {macro.getName()} rotated to R90 in {target}", flush=True)
+
+# move rx_valid from the west edge to the east edge
+db, block = load()
+bterm = block.findBTerm("rx_valid")
+box = bterm.getBPins()[0].getBoxes()[0]
+layer = box.getTechLayer()
+height = box.yMax() - box.yMin()
+width = box.xMax() - box.xMin()
+die = block.getDieArea()
+for bpin in list(bterm.getBPins()):
+    odb.dbBPin.destroy(bpin)
+bpin = odb.dbBPin.create(bterm)
+odb.dbBox.create(bpin, layer, die.xMax() - width, box.yMin(), die.xMax(), box.yMin() + height)
+bpin.setPlacementStatus("PLACED")
+target = os.path.join(folder, "moved_pin.odb")
+odb.write_db(db, target)
+print(f"bad floorplan: rx_valid moved to the east edge in {target}", flush=True)
