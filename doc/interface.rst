@@ -381,8 +381,9 @@ Transmit stream
 
 A beat is sent when ``tx_valid`` is high, and is accepted by the receiver unconditionally. The block holds a credit
 counter, cleared by the core reset. Each cycle with ``tx_credit`` high adds one credit, and each beat sent uses one. The
-block never sends a beat without a credit. The receiver must not hold more than 255 credits unspent, and advertises its
-buffer after each core reset by raising ``tx_credit`` once for each free beat.
+block never sends a beat without a credit. The receiver advertises its buffer after each core reset by raising
+``tx_credit`` once for each free beat. It must advertise at least two credits, because a host beat reserves the credits
+of its two result beats together, and it must not hold more than 255 credits unspent.
 
 Beats of one answer leave in order, possibly with idle cycles between them. Answers never interleave, and they leave in
 the order of their packets' first beats.
@@ -416,7 +417,8 @@ the order of their packets' first beats.
      - the packet's ``rx_meta``
      - ``BAD_KIND``
 
-``tx_last`` is high on the last beat of every answer. ``tx_status`` is zero on every other beat.
+``tx_last`` is high on the last beat of every answer. ``tx_status`` is zero on every other beat. A one-beat answer to a
+request can leave before the request's last operand beat has been received.
 
 .. list-table:: Status codes
    :header-rows: 1
