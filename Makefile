@@ -37,3 +37,4 @@ selftest:
 	bash tb/unit/run_lane_test.sh
 	bash scripts/test_check_floorplan.sh
 	bash scripts/test_check_vt_mix.sh
+	bash scripts/test_check_rules.sh
