@@ -323,7 +323,7 @@ in ``tx_meta``.
 Each counter saturates at 65,535 and is cleared by the core reset. The context macros power up with random contents and
 are never cleared. Until an operation's first configuration write, word A reads back with bit 63 clear and the other
 bits undefined, and word B is undefined. After a core reset, words A and B keep their last values, with bit 63 of
-word A clear. A counter read includes its own framing error, if it has one. A request answered with ``HOST_RESET``
+word A clear. A counter read leaves out its own framing error, if it has one. A request answered with ``HOST_RESET``
 counts in no counter.
 
 Processing order
@@ -489,7 +489,10 @@ The block lowers ``rx_ready`` in these cases, and never loses or overwrites a pa
 - A request has no read credit, because the read queue is full (``axi_arready`` low) or the core has not yet received
   its credits after a core reset.
 - A one-beat answer, or a result beat, waits for transmit credits, and the tags fill behind it.
-- A core reset is in progress, or ended in the previous cycle.
+- A core reset is in progress, or ended in the previous cycle. The first beat after a core reset can be accepted at
+  the second edge after ``core_rst_n`` is sampled high.
+- For one cycle at the first ``host_clk`` edge after a host reset, if a core reset ended while the host domain was in
+  reset, so that the staging phase can be aligned to ``host_clk`` again.
 
 A request waits for a read credit, never for the transmit side. Result beats reserve transmit credits in ring order, so
 a one-beat answer is never overtaken by a later result, and a later result never takes the credits that an earlier

@@ -232,8 +232,6 @@ class CrrModel:
 
         if framing_error is None:
             framing_error = last is not None and list(map(bool, last)) != [i == beats - 1 for i in range(beats)]
-        if framing_error:
-            self.framing_errors = self._count(self.framing_errors)
 
         if kind == KIND_REQUEST:
             self._request(meta, data, self.host_in_reset if host_in_reset is None else host_in_reset)
@@ -243,6 +241,10 @@ class CrrModel:
             self._config_read(meta)
         else:
             self._answer(_single_beat(meta, BAD_KIND))
+
+        # count the framing error after the packet, so a counter read leaves out its own
+        if framing_error:
+            self.framing_errors = self._count(self.framing_errors)
 
     def _request(self, meta, data, host_in_reset):
         context = self._contexts[(meta >> 48) & 0xFF]

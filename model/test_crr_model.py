@@ -588,9 +588,11 @@ def test_counter_layout():
     assert block.counter_word() == word
 
 
-def test_counter_read_counts_own_framing_error():
+def test_counter_read_leaves_out_own_framing_error():
     block = model.CrrModel()
     block.packet(read_meta(0, 2), last=[False])
+    assert block.take_answers()[0].meta == 0
+    block.packet(read_meta(0, 2))
     assert block.take_answers()[0].meta == 1 << 48
 
 
