@@ -621,6 +621,217 @@ In the RTL, ``scan_in`` is unused and ``scan_out`` is tied low. Clock gates are 
 with the test enable tied to ``scan_en``, so every gated flop is clocked in mode ``shift``. They gate the lane stages,
 the host read data registers and the other wide registers with an enable.
 
+Protocol models
+---------------
+
+The request protocol and the match pipeline are checked with two Murphi models before the match unit and the
+result packetizer are written. The models are explicit-state, so they run at the smallest sizes at which
+packets meet on one operation and on one resource. They find ordering and bookkeeping faults that show at any
+size, not throughput limits.
+
+The message model (``model/murphi/crr_messages.m``) treats each packet, host read, host beat, credit and reset
+as one step. It covers requests with duplicates and rejects, configuration writes and reads, host reads with
+in-order return and error responses, answers, transmit credits, read-queue credits, and the core and host resets
+alone and together. The pipeline model (``model/murphi/crr_match_pipeline.m``) steps the match pipeline one core
+cycle at a time. It holds the armed flops, words A and B of each operation in the even and odd bank, the tag
+ring and the header words, and only the waits and forwarding paths of the match unit. The sender may offer a
+packet in any cycle that the stream allows, so a configuration write and a request to one operation meet at
+every pipeline spacing.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Message model
+     - Pipeline model
+   * - Tags
+     - 2
+     - 2
+   * - Read queue entries (read credits)
+     - 1
+     - 1
+   * - Transmit credits
+     - 2
+     - not modelled
+   * - Host FIFO entries
+     - 1
+     - not modelled
+   * - Operations
+     - 2
+     - 2, one in each bank
+   * - Peers
+     - 2
+     - 2
+   * - Request length
+     - 2 staging steps of 4 beats
+     - 8 beats
+   * - Minimum host reset
+     - none
+     - 4 core cycles
+
+Checks
+~~~~~~
+
+The models check the following in every reachable state:
+
+- Tag ownership. A tag is reserved only while it is free, and operand beats are written only under the tag of
+  the packet being received. In the pipeline model, a header word is read only after its owner has written it.
+- Data. In the pipeline model, every request and configuration read sees words A and B exactly as if each
+  earlier packet had been processed whole. In the message model, every host beat enters the array under the tag
+  whose read it answers, and no data of a read issued before a core reset reaches a later request.
+- Order. Tags are freed in ring order, one answer per tag except duplicates, and none twice.
+- Credits. The read credits held by the core, by requests between parse and decide, by the hand-over register
+  and by the read queue always add up to the queue size. In the message model, the transmit credits, the beats
+  held by the receiver and the reserved beats not yet sent add up to the advertised credits. No credit is returned beyond these
+  limits, and the read queue never overflows.
+- Deadlock. Traffic and resets can stop in any state, after which the host and the receiver answer as soon as
+  they may. The block must then return to idle. A state that cannot progress and is not idle is reported as a
+  deadlock.
+
+Rules the models establish
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models pass only with the following rules, which the match unit and the packetizer must follow.
+
+- A request carries a host-reset flag from its first beat to the decide stage. The flag is set when the first
+  beat is parsed while the host domain is in reset, and such a request takes no read credit. At the decide stage
+  the flag, or a host reset at that time, gives ``HOST_RESET``. A request that is rejected, dropped as a duplicate
+  or answered with ``HOST_RESET`` returns its read credit only if it took one and no host reset has been seen
+  since. The message model has no minimum reset length, so it also sets the flag on every request between parse
+  and decide when a host reset starts. Under the specified minimum this changes no outcome.
+- The core's read credit count is held at zero during a host reset and is loaded with four when the reset
+  ends. After a core reset it is loaded with four once every read issued before the reset has completed,
+  including a read still presented on AR. If the core is in reset when either event happens, the load waits for
+  the end of the core reset.
+- A read waiting in the hand-over register when the host reset starts is dropped, and its tag gets the one-beat
+  ``HOST_RESET`` answer.
+- A read presented on AR at a core reset counts as an old read. Its data is discarded, and its AR handshake
+  returns no credit.
+- A host beat reserves its two transmit credits in the cycle in which it enters the reduction array. The
+  receiver must advertise at least two credits.
+- Words A and B are written in the decide cycle of the packet that changes them, both in the same cycle.
+  Forwarding from the write of the current cycle and of the cycle before is then sufficient, and the plan's
+  third stage of forwarding is redundant. The armed flops are read in the decide stage and need no forwarding.
+- ``rx_ready`` is never lowered in the middle of a request for lack of tags or credits. When the next beat can
+  be a first beat, it is lowered if the free tags after the current edge are fewer than one plus the first
+  beat that may be accepted at that edge, or if the host domain is out of reset and no read credit is left.
+  The credit condition holds for every packet kind, because the kind of the next packet is not yet known.
+- A configuration read writes its header word at the decide stage, and the packetizer reads it no earlier than
+  the next cycle.
+
+Note that a one-beat answer can leave, and free its tag, while the operand beats of its request are still
+arriving. The remaining beats are still written into staging under that tag. This is safe because packets
+never interleave, so the next packet always reserves the next tag.
+
+Planted faults and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model has constants that plant one fault. The run script switches a fault on in a copy of the model, and
+the run must then fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Model
+     - Fault
+     - Failure found
+   * - ``BUG_NO_RESET_FLAG``
+     - both
+     - a request parsed in host reset carries no flag
+     - read credits exceed the queue size
+   * - ``BUG_KEEP_ISSUE``
+     - message
+     - the hand-over register survives a host reset
+     - read credits exceed the queue size
+   * - ``BUG_FORGET_PRESENTED``
+     - message
+     - the read presented on AR at a core reset is not marked old
+     - old host data reaches the array
+   * - ``BUG_ONE_TX_CREDIT``
+     - message
+     - the receiver advertises one credit
+     - deadlock
+   * - ``BUG_NO_BYPASS``
+     - pipeline
+     - no write forwarding
+     - word A misses a write ahead of it
+   * - ``BUG_REGISTERED_WRITE``
+     - pipeline
+     - macro write one cycle after decide, forwarding unchanged
+     - word A misses a write ahead of it
+   * - ``BUG_EARLY_HEADER``
+     - pipeline
+     - header read at the edge that writes it
+     - header read before it was written
+   * - ``BUG_READY_MARGIN``
+     - pipeline
+     - ``rx_ready`` ignores a first beat not yet decoded
+     - tag reserved while still live
+
+With no fault planted, both models pass on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - Message
+     - 6,993,394
+     - 37,110,980
+     - 55 s
+   * - Pipeline
+     - 5,210,916
+     - 36,657,844
+     - 102 s
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes were cut until each model runs well under five minutes. The pipeline model with a ring of three tags
+did not finish in five minutes, and neither did the message model with three tags, two read credits and three
+transmit credits. The models also leave out the following:
+
+- arithmetic, addresses and operand data (the message model tracks only which read a host beat answers),
+- the counters of configuration read select 2, and the framing check on ``rx_last``,
+- the difference between ``SLVERR`` and ``DECERR`` (both are one error response in the message model),
+- the staging banks and their phase, and the four-beat operand granularity in the message model,
+- the core reset in the pipeline model, and the transmit side and host data in the pipeline model,
+- the order of configuration writes against undecided packets in the message model (the pipeline model covers
+  it),
+- the throughput and latency figures.
+
+Running the models
+~~~~~~~~~~~~~~~~~~
+
+The models need the Debian package ``rumur``. To run both, type ``make model`` at the top of the repository.
+The script ``model/murphi/run_models.sh`` builds each model with ``rumur`` into ``build/murphi/``, compiles the
+verifier with ``cc -O2 -mcx16``, and runs it on four threads with a time-out of five minutes. It prints progress
+every million states and one pass or fail line per model, and exits non-zero if any model fails, errors or times
+out. The trace of a failure is in ``build/murphi/<model>.log``.
+
+To see a planted fault fail, type for example::
+
+    model/murphi/run_models.sh --model crr_match_pipeline --bug BUG_NO_BYPASS
+
+The run then passes only if the model finds the fault. ``make model-bugs`` runs every planted fault in turn.
+
+How the RTL follows the model rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rules are built differently in the RTL, with the same outcome at the ports. The read credits are not a counter
+that is zeroed and loaded. The core derives them as four less the read queue occupancy and the credits held by
+requests between parse and issue, and a host reset copies the queue's write pointer into its read pointer at every
+reset edge, so flushed reads free their credits. A request samples the host domain's reset state at parse and at
+decide, which gives the model's per-request flag under the specified minimum reset length. Context writes are
+registered one cycle after the decide stage, and the forwarding reaches three packets ahead to cover that cycle.
+Neither variant was model-checked as built. The testbench's collision and host reset runs exercise both.
+
 Verification
 ------------
 

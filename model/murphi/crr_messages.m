@@ -1,13 +1,14 @@
 -- Grouse-CRR message protocol
 
 const
-  TAGS: 3;
-  READ_QUEUE: 2;
-  TX_CREDITS: 3;
-  HOST_FIFO: 2;
+  TAGS: 2;
+  READ_QUEUE: 1;
+  TX_CREDITS: 2;
+  HOST_FIFO: 1;
   ONE_BEAT_BUFFER: 2;
   PEERS: 2;
 
+  -- planted bugs, switched on by run_models.sh --bug
   BUG_NO_RESET_FLAG: false;
   BUG_KEEP_ISSUE: false;
   BUG_FORGET_PRESENTED: false;
@@ -22,12 +23,11 @@ type
   pair_t: 0..4;
   beat_t: 0..8;
   host_beat_t: 0..3;
-  gen_t: 0..1;
 
   kind_t: enum { T_PEND, T_DUP, T_ONE, T_RESULT };
   packet_t: enum { P_REQUEST, P_READ };
   status_t: enum { S_OK, S_NOT_ARMED, S_BAD_PEER, S_HOST_RESET };
-  resp_t: enum { R_OKAY, R_SLVERR, R_DECERR };
+  resp_t: enum { R_OKAY, R_ERROR };
   write_t: enum { W_ONE_PEER, W_TWO_PEERS, W_INVALID };
 
   entry_t: record
@@ -44,15 +44,17 @@ type
     resp: resp_t;
   end;
 
+  -- A read issued before a core reset is old to the host domain, which discards its data. The stale flag is the
+  -- checker's own record of the same fact, so that a read the design fails to mark old is still caught.
   read_t: record
     tag: tag_t;
-    gen: gen_t;
     old: boolean;
+    stale: boolean;
   end;
 
   data_t: record
     tag: tag_t;
-    gen: gen_t;
+    stale: boolean;
     beat: host_beat_t;
     resp: resp_t;
   end;
@@ -60,7 +62,7 @@ type
 var
   core_reset: boolean;
   host_reset: boolean;
-  gen: gen_t;
+  draining: boolean;
 
   armed: array [op_t] of boolean;
   peer_count: array [op_t] of peer_count_t;
@@ -74,7 +76,7 @@ var
 
   receiving: boolean;
   rx_tag: tag_t;
-  rx_staged: pair_t;
+  rx_staged: 0..2;
 
   read_credits: 0..READ_QUEUE;
   issue_valid: boolean;
@@ -91,6 +93,7 @@ var
   returned: host_beat_t;
   fifo: array [0..HOST_FIFO-1] of data_t;
   fifo_count: 0..HOST_FIFO;
+  -- credits due to the core after a reset, loaded once the core is out of reset and no old read is left
   owed: boolean;
 
 function slot(offset: count_t): tag_t;
@@ -100,8 +103,7 @@ end;
 
 function worse(a: resp_t; b: resp_t): resp_t;
 begin
-  if a = R_DECERR | b = R_DECERR then return R_DECERR; endif;
-  if a = R_SLVERR | b = R_SLVERR then return R_SLVERR; endif;
+  if a = R_ERROR | b = R_ERROR then return R_ERROR; endif;
   return R_OKAY;
 end;
 
@@ -151,7 +153,7 @@ end;
 
 function staged_pairs(t: tag_t): pair_t;
 begin
-  if receiving & rx_tag = t then return rx_staged; endif;
+  if receiving & rx_tag = t then return rx_staged * 2; endif;
   return 4;
 end;
 
@@ -195,7 +197,7 @@ startstate "power-up"
 begin
   core_reset := false;
   host_reset := false;
-  gen := 0;
+  draining := false;
   for o: op_t do
     armed[o] := false;
     undefine peer_count[o];
@@ -229,7 +231,7 @@ end;
 
 ruleset o: op_t; p: peer_t do
   rule "request"
-    !core_reset & !receiving & live < TAGS & (read_credits > 0 | host_reset)
+    !draining & !core_reset & !receiving & live < TAGS & (read_credits > 0 | host_reset)
   ==>
   var t: tag_t;
   begin
@@ -248,7 +250,7 @@ ruleset o: op_t; p: peer_t do
 endruleset;
 
 rule "configuration read"
-  !core_reset & !receiving & live < TAGS
+  !draining & !core_reset & !receiving & live < TAGS
 ==>
 var t: tag_t;
 begin
@@ -262,7 +264,7 @@ end;
 -- Writes are taken only with every earlier packet decided, because the pipeline model covers their spacing.
 ruleset o: op_t; w: write_t do
   rule "configuration write"
-    !core_reset & !receiving & decided = live
+    !draining & !core_reset & !receiving & decided = live
   ==>
   begin
     armed[o] := w != W_INVALID;
@@ -270,16 +272,22 @@ ruleset o: op_t; w: write_t do
     elsif w = W_TWO_PEERS then peer_count[o] := 2;
     else undefine peer_count[o];
     endif;
-    for p: peer_t do bitmap[o][p] := false; end;
+    -- Word B of an unarmed operation is never read here, so it is left undefined.
+    if w = W_INVALID then
+      undefine bitmap[o];
+    else
+      for p: peer_t do bitmap[o][p] := false; end;
+    endif;
   end;
 endruleset;
 
+-- Operand beats are written four at a time.
 rule "operand beats"
   !core_reset & receiving
 ==>
 begin
   rx_staged := rx_staged + 1;
-  if rx_staged = 4 then
+  if rx_staged = 2 then
     receiving := false;
     undefine rx_tag;
     undefine rx_staged;
@@ -320,8 +328,8 @@ begin
       ring[t].resp := R_OKAY;
       issue_valid := true;
       issue.tag := t;
-      issue.gen := gen;
       issue.old := false;
+      issue.stale := false;
     endif;
     if ring[t].kind != T_RESULT & !ring[t].no_credit & !host_reset then
       return_read_credit();
@@ -359,7 +367,7 @@ begin
   outstanding[outstanding_count] := queue[0];
   outstanding_count := outstanding_count + 1;
   if !queue[0].old then return_read_credit(); endif;
-  for i: 0..READ_QUEUE-2 do queue[i] := queue[i+1]; end;
+  for i: 0..READ_QUEUE-1 do if i + 1 < READ_QUEUE then queue[i] := queue[i+1]; endif; end;
   undefine queue[READ_QUEUE-1];
   queue_count := queue_count - 1;
 end;
@@ -371,14 +379,14 @@ ruleset r: resp_t do
   begin
     if !outstanding[0].old then
       fifo[fifo_count].tag := outstanding[0].tag;
-      fifo[fifo_count].gen := outstanding[0].gen;
+      fifo[fifo_count].stale := outstanding[0].stale;
       fifo[fifo_count].beat := returned;
       fifo[fifo_count].resp := r;
       fifo_count := fifo_count + 1;
     endif;
     if returned = 3 then
       returned := 0;
-      for i: 0..TAGS-2 do outstanding[i] := outstanding[i+1]; end;
+      for i: 0..TAGS-1 do if i + 1 < TAGS then outstanding[i] := outstanding[i+1]; endif; end;
       undefine outstanding[TAGS-1];
       outstanding_count := outstanding_count - 1;
     else
@@ -405,27 +413,27 @@ rule "host beat enters array"
 var t: tag_t;
 begin
   t := slot(reserve);
-  assert "host data for another tag" fifo[0].tag = t & fifo[0].gen = gen;
+  assert "host data for another tag" fifo[0].tag = t & !fifo[0].stale;
   assert "host beats out of order" fifo[0].beat = ring[t].entered;
   tx_credits := tx_credits - 2;
   ring[t].reserved := ring[t].reserved + 2;
   ring[t].entered := ring[t].entered + 1;
   ring[t].resp := worse(ring[t].resp, fifo[0].resp);
-  for i: 0..HOST_FIFO-2 do fifo[i] := fifo[i+1]; end;
+  for i: 0..HOST_FIFO-1 do if i + 1 < HOST_FIFO then fifo[i] := fifo[i+1]; endif; end;
   undefine fifo[HOST_FIFO-1];
   fifo_count := fifo_count - 1;
   if ring[t].entered = 4 then reserve := reserve + 1; endif;
 end;
 
-rule "reserve zero beat"
-  !core_reset & reserve < decided & tx_credits >= 1
+rule "reserve zero beats"
+  !core_reset & reserve < decided & tx_credits >= 2
   & ring[slot(reserve)].kind = T_RESULT & ring[slot(reserve)].filled
 ==>
 var t: tag_t;
 begin
   t := slot(reserve);
-  tx_credits := tx_credits - 1;
-  ring[t].reserved := ring[t].reserved + 1;
+  tx_credits := tx_credits - 2;
+  ring[t].reserved := ring[t].reserved + 2;
   if ring[t].reserved = 8 then reserve := reserve + 1; endif;
 end;
 
@@ -464,12 +472,13 @@ begin
   free_head();
 end;
 
-rule "send result beat"
+-- Result beats are sent in pairs, one pair for each host beat.
+rule "send result beats"
   !core_reset & live > 0 & ring[head].kind = T_RESULT & ring[head].sent < ring[head].reserved
 ==>
 begin
-  receiver_held := receiver_held + 1;
-  ring[head].sent := ring[head].sent + 1;
+  receiver_held := receiver_held + 2;
+  ring[head].sent := ring[head].sent + 2;
   if ring[head].sent = 8 then
     assert "result status" ring[head].filled -> ring[head].entered < 4;
     free_head();
@@ -488,7 +497,7 @@ end;
 -- Host reset
 
 rule "host reset asserted"
-  !host_reset
+  !draining & !host_reset
 ==>
 var t: tag_t;
 begin
@@ -545,11 +554,10 @@ end;
 -- Core reset
 
 rule "core reset asserted"
-  !core_reset
+  !draining & !core_reset
 ==>
 begin
   core_reset := true;
-  gen := 1 - gen;
   for o: op_t do
     armed[o] := false;
     undefine peer_count[o];
@@ -572,11 +580,15 @@ begin
   if !host_reset then
     if queue_count > 0 then
       queue[0].old := !BUG_FORGET_PRESENTED;
-      for i: 1..READ_QUEUE-1 do undefine queue[i]; end;
+      queue[0].stale := true;
+      for i: 0..READ_QUEUE-1 do if i > 0 then undefine queue[i]; endif; end;
       queue_count := 1;
     endif;
     for i: 0..TAGS-1 do
-      if i < outstanding_count then outstanding[i].old := true; endif;
+      if i < outstanding_count then
+        outstanding[i].old := true;
+        outstanding[i].stale := true;
+      endif;
     end;
     clear_fifo();
   endif;
@@ -609,7 +621,7 @@ invariant "host data belongs to a waiting result"
 
 invariant "one result partly entered"
   forall i: 0..TAGS-1 do
-    (i < live & i != reserve & ring[slot(i)].kind = T_RESULT) ->
+    (i < live & i != reserve & ring[slot(i)].kind = T_RESULT & !ring[slot(i)].filled) ->
       (ring[slot(i)].entered = 0 | ring[slot(i)].entered = 4)
   endforall;
 
@@ -618,6 +630,27 @@ invariant "no staging written under another packet"
   receiving -> (live = 0 | slot(live - 1) = rx_tag
                 | !(exists i: 0..TAGS-1 do i < live & slot(i) = rx_tag endexists));
 
-liveness "drains to idle"
-  !core_reset & !host_reset & live = 0 & !receiving & !issue_valid & queue_count = 0
-  & outstanding_count = 0 & read_credits = READ_QUEUE & tx_credits = tx_total & !owed;
+-- Deadlock check
+--
+-- Traffic and resets can stop in any state. From there every rule makes progress, so a state that has no rule
+-- enabled and is not idle is a deadlock, which the verifier reports as such.
+
+function idle(): boolean;
+begin
+  return !core_reset & !host_reset & live = 0 & !receiving & !issue_valid & queue_count = 0
+         & outstanding_count = 0 & fifo_count = 0 & read_credits = READ_QUEUE & tx_credits = tx_total & !owed;
+end;
+
+rule "stop traffic"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
+rule "leave when idle"
+  draining & idle()
+==>
+begin
+  draining := false;
+end;
