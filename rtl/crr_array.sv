@@ -21,7 +21,7 @@ module crr_array #(
     localparam int BEAT_CYCLES = (4 + LANES - 1) / LANES;
 
     // Mirrors the LATENCY of crr_lane.
-    localparam int LANE_LATENCY = 5;
+    localparam int LANE_LATENCY = 7;
 
     localparam int LATENCY = LANE_LATENCY + BEAT_CYCLES - 1;
 

@@ -1,10 +1,12 @@
 // FP64 adder pipeline
 
 module crr_fp64_add (
-    input  logic [4:1]  stage_clk,
+    input  logic [6:1]  stage_clk,
     input  logic [63:0] operand_a,
     input  logic [63:0] operand_b,
-    output logic [63:0] sum
+    input  logic        integer_select,
+    input  logic [63:0] integer_result,
+    output logic [63:0] result
 );
 
     localparam logic [63:0] QUIET_NAN = 64'h7FF8_0000_0000_0000;
@@ -31,9 +33,6 @@ module crr_fp64_add (
     logic [10:0] b_minus_a;
     logic [10:0] distance_full;
     logic [5:0]  distance;
-    logic [52:0] lost_window;
-    logic        a_lost;
-    logic        b_lost;
 
     assign a_sign = operand_a[63];
     assign b_sign = operand_b[63];
@@ -63,22 +62,10 @@ module crr_fp64_add (
     assign distance_full = a_minus_b[11] ? b_minus_a : a_minus_b[10:0];
     assign distance = (distance_full[10:6] != 5'd0) ? 6'd63 : distance_full[5:0];
 
-    // Collect the bits that alignment will push below the sticky position.
-    // The smaller operand is not known yet, so both candidates are reduced.
-    always_comb begin
-        for (int i = 0; i < 53; i++) begin
-            lost_window[i] = (i + 3) <= int'(distance);
-        end
-    end
-
-    assign a_lost = |(a_significand & lost_window);
-    assign b_lost = |(b_significand & lost_window);
-
     logic [52:0] s1_big_significand;
     logic [52:0] s1_small_significand;
     logic [10:0] s1_big_scale;
     logic [5:0]  s1_distance;
-    logic        s1_sticky;
     logic        s1_subtract;
     logic        s1_sign;
     logic        s1_nan;
@@ -89,7 +76,6 @@ module crr_fp64_add (
         s1_small_significand <= a_larger ? b_significand : a_significand;
         s1_big_scale <= a_larger ? a_scale : b_scale;
         s1_distance <= distance;
-        s1_sticky <= a_larger ? b_lost : a_lost;
         s1_subtract <= a_sign ^ b_sign;
         // An exact zero from opposite signs is +0 under round to nearest.
         s1_sign <= (a_larger ? a_sign : b_sign) & ~((a_sign ^ b_sign) & magnitudes_equal);
@@ -97,57 +83,82 @@ module crr_fp64_add (
         s1_inf <= a_inf | b_inf;
     end
 
-    // Stage 2: align and add
+    // Stage 2: align
 
+    logic [52:0] lost_window;
+    logic        sticky;
     logic [55:0] shifted;
-    logic [55:0] aligned;
-    logic [56:0] addend;
-    logic [56:0] total;
     logic [5:0]  limit;
 
+    // Collect the bits that alignment pushes down to or below the sticky position.
+    always_comb begin
+        for (int i = 0; i < 53; i++) begin
+            lost_window[i] = (i + 3) <= int'(s1_distance);
+        end
+    end
+
+    assign sticky = |(s1_small_significand & lost_window);
     assign shifted = {s1_small_significand, 3'b000} >> s1_distance;
-    assign aligned = shifted | {55'd0, s1_sticky};
-    assign addend = {1'b0, aligned} ^ {57{s1_subtract}};
-    assign total = {1'b0, s1_big_significand, 3'b000} + addend + {56'd0, s1_subtract};
 
     // cap normalization at the minimum exponent
     assign limit = (s1_big_scale[10:6] != 5'd0) ? 6'd63 : s1_big_scale[5:0] - 6'd1;
 
-    logic [56:0] s2_total;
+    logic [55:0] s2_addend;
+    logic [52:0] s2_big_significand;
     logic [10:0] s2_big_scale;
     logic [5:0]  s2_limit;
+    logic        s2_subtract;
     logic        s2_sign;
     logic        s2_nan;
     logic        s2_inf;
 
+    // Invert the smaller operand here, where there is time for the subtract fanout.
     always_ff @(posedge stage_clk[2]) begin
-        s2_total <= total;
+        s2_addend <= (shifted | {55'd0, sticky}) ^ {56{s1_subtract}};
+        s2_big_significand <= s1_big_significand;
         s2_big_scale <= s1_big_scale;
         s2_limit <= limit;
+        s2_subtract <= s1_subtract;
         s2_sign <= s1_sign;
         s2_nan <= s1_nan;
         s2_inf <= s1_inf;
     end
 
-    // Stage 3: normalize
+    // Stage 3: add
+
+    logic [56:0] total;
+
+    assign total = {1'b0, s2_big_significand, 3'b000} + {s2_subtract, s2_addend} + {56'd0, s2_subtract};
+
+    logic [56:0] s3_total;
+    logic [10:0] s3_big_scale;
+    logic [5:0]  s3_limit;
+    logic        s3_sign;
+    logic        s3_nan;
+    logic        s3_inf;
+
+    always_ff @(posedge stage_clk[3]) begin
+        s3_total <= total;
+        s3_big_scale <= s2_big_scale;
+        s3_limit <= s2_limit;
+        s3_sign <= s2_sign;
+        s3_nan <= s2_nan;
+        s3_inf <= s2_inf;
+    end
+
+    // Stage 4: count leading zeros
 
     logic [55:0] limit_marker;
     logic [63:0] search;
     logic        group_zero [7][64];
     logic [5:0]  group_count [7][64];
-    logic [5:0]  leading_zeros;
-    logic        carry;
-    logic [55:0] normalized;
-    logic [10:0] exponent;
-    logic [10:0] exponent_field;
-    logic        overflow;
 
     // A marker bit at the minimum-exponent position stops the shift there,
     // so results below the normal range come out subnormal.
-    assign limit_marker = (s2_limit <= 6'd55) ? (56'h80_0000_0000_0000 >> s2_limit) : 56'd0;
-    assign search = {s2_total[55:0] | limit_marker, 8'hFF};
+    assign limit_marker = (s3_limit <= 6'd55) ? (56'h80_0000_0000_0000 >> s3_limit) : 56'd0;
+    assign search = {s3_total[55:0] | limit_marker, 8'hFF};
 
-    // count leading zeros as a tree
+    // count as a tree
     always_comb begin
         for (int g = 0; g < 64; g++) begin
             group_zero[0][g] = ~search[g];
@@ -170,48 +181,73 @@ module crr_fp64_add (
         end
     end
 
-    assign leading_zeros = group_count[6][0];
+    logic [56:0] s4_total;
+    logic [5:0]  s4_leading_zeros;
+    logic [10:0] s4_big_scale;
+    logic        s4_sign;
+    logic        s4_nan;
+    logic        s4_inf;
 
-    // shift right on carry, else left
-    assign carry = s2_total[56];
-    assign normalized = carry ? {s2_total[56:2], s2_total[1] | s2_total[0]} : s2_total[55:0] << leading_zeros;
-    assign exponent = carry ? s2_big_scale + 11'd1 : s2_big_scale - {5'd0, leading_zeros};
-    assign exponent_field = normalized[55] ? exponent : 11'd0;
-    assign overflow = carry && (s2_big_scale == 11'd2046);
-
-    logic [62:0] s3_packed;
-    logic        s3_round;
-    logic        s3_sticky;
-    logic        s3_sign;
-    logic        s3_nan;
-    logic        s3_inf;
-
-    always_ff @(posedge stage_clk[3]) begin
-        s3_packed <= {exponent_field, normalized[54:3]};
-        s3_round <= normalized[2];
-        s3_sticky <= normalized[1] | normalized[0];
-        s3_sign <= s2_sign;
-        s3_nan <= s2_nan;
-        s3_inf <= s2_inf | overflow;
+    always_ff @(posedge stage_clk[4]) begin
+        s4_total <= s3_total;
+        s4_leading_zeros <= group_count[6][0];
+        s4_big_scale <= s3_big_scale;
+        s4_sign <= s3_sign;
+        s4_nan <= s3_nan;
+        s4_inf <= s3_inf;
     end
 
-    // Stage 4: round and pack
+    // Stage 5: normalize
+
+    logic        carry;
+    logic [55:0] normalized;
+    logic [10:0] exponent;
+    logic [10:0] exponent_field;
+    logic        overflow;
+
+    // shift right on carry, else left
+    assign carry = s4_total[56];
+    assign normalized = carry ? {s4_total[56:2], s4_total[1] | s4_total[0]} : s4_total[55:0] << s4_leading_zeros;
+    assign exponent = carry ? s4_big_scale + 11'd1 : s4_big_scale - {5'd0, s4_leading_zeros};
+    assign exponent_field = normalized[55] ? exponent : 11'd0;
+    assign overflow = carry && (s4_big_scale == 11'd2046);
+
+    logic [62:0] s5_packed;
+    logic        s5_round;
+    logic        s5_sticky;
+    logic        s5_sign;
+    logic        s5_nan;
+    logic        s5_inf;
+
+    always_ff @(posedge stage_clk[5]) begin
+        s5_packed <= {exponent_field, normalized[54:3]};
+        s5_round <= normalized[2];
+        s5_sticky <= normalized[1] | normalized[0];
+        s5_sign <= s4_sign;
+        s5_nan <= s4_nan;
+        s5_inf <= s4_inf | overflow;
+    end
+
+    // Stage 6: round and pack
 
     logic        round_up;
     logic [62:0] rounded;
 
     // The increment carries from fraction into exponent, which also covers
     // subnormal to normal and the largest finite value to infinity.
-    assign round_up = s3_round & (s3_sticky | s3_packed[0]);
-    assign rounded = s3_packed + {62'd0, round_up};
+    assign round_up = s5_round & (s5_sticky | s5_packed[0]);
+    assign rounded = s5_packed + {62'd0, round_up};
 
-    always_ff @(posedge stage_clk[4]) begin
-        if (s3_nan) begin
-            sum <= QUIET_NAN;
-        end else if (s3_inf) begin
-            sum <= {s3_sign, 11'h7FF, 52'd0};
+    // The INT64 result joins here to save its last pipeline register.
+    always_ff @(posedge stage_clk[6]) begin
+        if (integer_select) begin
+            result <= integer_result;
+        end else if (s5_nan) begin
+            result <= QUIET_NAN;
+        end else if (s5_inf) begin
+            result <= {s5_sign, 11'h7FF, 52'd0};
         end else begin
-            sum <= {s3_sign, rounded};
+            result <= {s5_sign, rounded};
         end
     end
 

@@ -17,8 +17,8 @@ module crr_lane #(
     output logic [INFO_WIDTH-1:0] out_info
 );
 
-    // Operand register plus the four stages of crr_fp64_add.
-    localparam int LATENCY = 5;
+    // Operand register plus the six stages of crr_fp64_add.
+    localparam int LATENCY = 7;
 
     // stage valids
     logic [LATENCY-1:0] valid;
@@ -57,47 +57,60 @@ module crr_lane #(
         operation <= in_operator;
     end
 
-    // datatype and info alongside the pipeline
+    // info alongside the pipeline
     for (genvar k = 0; k < LATENCY; k++) begin : g_side
-        logic                  dtype;
         logic [INFO_WIDTH-1:0] info;
 
         if (k == 0) begin : g_first
             always_ff @(posedge stage_clk[k]) begin
-                dtype <= in_dtype;
                 info <= in_info;
             end
         end else begin : g_next
             always_ff @(posedge stage_clk[k]) begin
-                dtype <= g_side[k-1].dtype;
                 info <= g_side[k-1].info;
             end
         end
     end
 
+    // datatype up to the last stage, where it selects the result
+    for (genvar k = 0; k < LATENCY - 1; k++) begin : g_dtype
+        logic dtype;
+
+        if (k == 0) begin : g_first
+            always_ff @(posedge stage_clk[k]) begin
+                dtype <= in_dtype;
+            end
+        end else begin : g_next
+            always_ff @(posedge stage_clk[k]) begin
+                dtype <= g_dtype[k-1].dtype;
+            end
+        end
+    end
+
     // arithmetic
-    logic [63:0] fp_sum;
     logic [63:0] int_result;
 
-    crr_fp64_add u_fp64_add (
-        .stage_clk (stage_clk[LATENCY-1:1]),
-        .operand_a (host),
-        .operand_b (peer),
-        .sum       (fp_sum)
-    );
-
+    // The INT64 result is delayed one stage less than the adder, whose last register it shares.
     crr_int64_alu #(
-        .STAGES (LATENCY - 1)
+        .STAGES (LATENCY - 2)
     ) u_int64_alu (
-        .stage_clk (stage_clk[LATENCY-1:1]),
+        .stage_clk (stage_clk[LATENCY-2:1]),
         .operand_a (host),
         .operand_b (peer),
         .operation (operation),
         .result    (int_result)
     );
 
+    crr_fp64_add u_fp64_add (
+        .stage_clk      (stage_clk[LATENCY-1:1]),
+        .operand_a      (host),
+        .operand_b      (peer),
+        .integer_select (g_dtype[LATENCY-2].dtype),
+        .integer_result (int_result),
+        .result         (out_result)
+    );
+
     assign out_valid = valid[LATENCY-1];
-    assign out_result = g_side[LATENCY-1].dtype ? int_result : fp_sum;
     assign out_info = g_side[LATENCY-1].info;
 
 endmodule

@@ -64,7 +64,7 @@ module crr_packetizer
 
     // Mirror BEAT_CYCLES and LATENCY of crr_array. A host beat enters the array two cycles after its launch.
     localparam int BEAT_CYCLES = (4 + LANES - 1) / LANES;
-    localparam int LATENCY = 5 + BEAT_CYCLES - 1;
+    localparam int LATENCY = 7 + BEAT_CYCLES - 1;
     localparam int LINE_DEPTH = 2 + LATENCY;
     localparam int HIGH_STAGE = 2 + BEAT_CYCLES;
     localparam logic [1:0] LAUNCH_SPACING = 2'(2 * BEAT_CYCLES - 1);
