@@ -475,9 +475,9 @@ Latency and throughput
 When nothing waits ahead of it, a request raises ``axi_arvalid`` within eight ``core_clk`` cycles of the edge at which
 its first beat is accepted.
 
-With a host read latency of up to 440 ns (485 ``core_clk`` cycles), ``axi_arready`` and ``axi_rvalid`` never stalled,
+With a host read latency of up to 439 ns (483 ``core_clk`` cycles), ``axi_arready`` and ``axi_rvalid`` never stalled,
 and transmit credits never exhausted, the block accepts one beat per cycle and sends one result beat per cycle,
-282 Gb/s. Each tag lives about 27 cycles outside the host read, so 64 tags cover that latency. Beyond it, ``rx_ready``
+282 Gb/s. Each tag lives about 29 cycles outside the host read, so 64 tags cover that latency. Beyond it, ``rx_ready``
 falls while all tags are in use, and the rate follows the host. Nothing is lost at any rate.
 
 Flow control

@@ -244,9 +244,16 @@ cycles and the rate halves to 140.8 Gb/s. The block is built with ``LANES`` = 4.
 The array never stalls, because its input waits for transmit credits (see Flow control and credits). Each lane stage
 has its own clock gate, enabled while a beat is in the stage or entering it.
 
-The FP64 adder sets the depth of a lane. It is cut into stages of no more than about 560 ps of cell delay at SS in
-synthesis, which is the stage budget derived in Clocks and modes. The INT64 unit is delayed to the same depth, so both
-datatypes leave a lane in the same cycle.
+The FP64 adder sets the depth of a lane. It has six stages: compare and swap, alignment shift with the sticky bit,
+significand add, leading-zero count, normalize shift, and round and pack. With the operand register in front, a lane
+is seven cycles deep, and the array is seven cycles deep at four lanes (eight below that). The first cut of four
+stages measured 631 to 649 ps a stage at SS in a synthesis-only timing run, and the placed design missed setup by
+225 ps in the alignment and add stage, so the adder was cut again. The six stages measure 372 to 415 ps in the same
+run, below the budget of about 560 ps derived in Clocks and modes, which leaves room for placement buffers and wire.
+The INT64 unit computes its result in the first stages and joins the adder's last register, so both datatypes leave
+a lane in the same cycle.
+
+
 
 Flow control and credits
 ------------------------
@@ -381,9 +388,9 @@ When nothing waits ahead of it, a request's first beat is accepted at core edge 
 a host register loaded at core edge 5 or 6, whichever is a host rising edge (see Match pipeline). A request therefore
 reaches the host read port within six core cycles, two inside the limit of eight.
 
-At full rate a new request arrives every eight cycles, and each tag lives about 27 core cycles outside the host read.
-The 64 tags, of eight beats each, hold 512 cycles of traffic, so they cover a host read latency of up to 512 - 27 = 485
-core cycles, or 440 ns. Beyond that the rate follows the host. The sustained workload runs with a host latency of 300
+At full rate a new request arrives every eight cycles, and each tag lives about 29 core cycles outside the host read
+(27 with the first four-stage adder, two more with the six-stage one). The 64 tags, of eight beats each, hold 512
+cycles of traffic, so they cover a host read latency of up to 512 - 29 = 483 core cycles, or 439 ns. Beyond that the rate follows the host. The sustained workload runs with a host latency of 300
 core cycles, 185 cycles inside the bound.
 
 Floorplan
