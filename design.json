@@ -27,12 +27,40 @@
   "more_resets": [{"port": "host_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "grouse_crr_tb",
-    "files": ["tb/grouse_crr_tb.sv"],
+    "files": [
+      "tb/grouse_crr_tb_pkg.sv",
+      "tb/grouse_crr_tb_env_pkg.sv",
+      "tb/grouse_crr_tb_board_pkg.sv",
+      "tb/grouse_crr_tb_check_pkg.sv",
+      "tb/grouse_crr_tb_seq_pkg.sv",
+      "tb/grouse_crr_tb_traffic_pkg.sv",
+      "tb/grouse_crr_tb_collision_pkg.sv",
+      "tb/grouse_crr_tb_limit_pkg.sv",
+      "tb/grouse_crr_tb_reset_pkg.sv",
+      "tb/grouse_crr_tb_random_pkg.sv",
+      "tb/grouse_crr_host_model.sv",
+      "tb/grouse_crr_sender.sv",
+      "tb/grouse_crr_receiver.sv",
+      "tb/grouse_crr_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=collisions",
+      "+test=ring_full",
+      "+test=stalls",
+      "+test=fast_host",
+      "+test=mixed",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=reset_random +seed=1",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/crr_model.py",

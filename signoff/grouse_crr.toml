@@ -88,3 +88,9 @@ output_ns = [0.0, 0.90]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# power from the steady window of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -1,0 +1,268 @@
+// Grouse-CRR reset tests
+
+package grouse_crr_tb_reset_pkg;
+
+  import grouse_crr_tb_pkg::*;
+  import grouse_crr_tb_env_pkg::*;
+  import grouse_crr_tb_board_pkg::*;
+  import grouse_crr_tb_check_pkg::*;
+  import grouse_crr_tb_seq_pkg::*;
+
+  task automatic arm_working_set();
+    for (int op = 0; op < 4; op++) arm_mixed(op);
+  endtask
+
+  // Packets queued here reach the port in the first cycle after the reset.
+  task automatic after_core_reset(input int operation, input int peer);
+    read(operation, SELECT_WORD_A);
+    request(operation, peer);
+    read(operation, SELECT_WORD_B);
+    read_counters();
+    arm_working_set();
+    request(operation, peer);
+    read_counters();
+    wait_idle(4);
+  endtask
+
+  // a core reset in every beat of a request and of an answer
+  task automatic run_core_reset();
+    longint base;
+    longint base_reads;
+    watchdog_cycles = 30000;
+    junk_in_reset = 1;
+    set_host(30);
+
+    for (int position = 0; position < 8; position++) begin
+      progress($sformatf("core reset after request beat %0d", position));
+      arm_working_set();
+      wait_idle(4);
+      base = rx_beats;
+      request(1, position);
+      read(1, SELECT_WORD_B);
+      request(2, position);
+      wait_count(COUNT_RX_BEATS, base + 1 + position);
+      core_reset(8 + position % 3, 1);
+      after_core_reset(1, position);
+    end
+
+    for (int position = 0; position < 8; position++) begin
+      progress($sformatf("core reset after answer beat %0d", position));
+      arm_working_set();
+      wait_idle(4);
+      base = tx_beats;
+      request(1, 8 + position);
+      request(2, 8 + position);
+      read(3, SELECT_WORD_A);
+      wait_count(COUNT_TX_BEATS, base + 1 + position);
+      core_reset(8, 1);
+      after_core_reset(1, 8 + position);
+    end
+
+    // answers held back by credits
+    progress("core reset with answers waiting for credits");
+    set_receiver(2, 10);
+    core_reset();
+    arm_working_set();
+    for (int i = 0; i < 6; i++) request(i % 4, 20 + i);
+    wait_idle(4);
+    arm(1, 2, DTYPE_INT64, OPERATOR_SUM);
+    request(1, 0);
+    read(1, SELECT_WORD_B);
+    request(1, 1);
+    read(1, SELECT_WORD_B);
+    for (int i = 0; i < 6; i++) request(i % 4, 26 + i);
+    base = tx_beats;
+    wait_count(COUNT_TX_BEATS, base + 3);
+    set_receiver(255);
+    core_reset(8, 1);
+    after_core_reset(2, 30);
+
+    // a read address held over the reset, with reads queued behind it
+    progress("core reset with axi_arready held low");
+    ar_stall_from = cycle;
+    ar_stall_until = cycle + 90;
+    base = first_beats;
+    for (int op = 0; op < 4; op++) request(op, 40);
+    wait_count(COUNT_FIRST_BEATS, base + 4);
+    core_reset();
+    arm_working_set();
+    for (int op = 0; op < 4; op++) request(op, 41);
+    wait_idle();
+
+    // Old reads outstanding at a core reset keep the read credits until their data has returned, and none
+    // of their data may reach a new request.
+    for (int variant = 0; variant < 3; variant++) begin
+      progress($sformatf("core reset with old reads, case %0d", variant));
+      set_host(40);
+      arm_working_set();
+      arm(1, 1, DTYPE_INT64, OPERATOR_SUM);
+      wait_idle(4);
+      base_reads = ar_handshakes;
+      if (variant == 2) begin
+        request(0, 60);
+        request(2, 60);
+        while (ar_handshakes < base_reads + 2) @(negedge core_clk);
+      end
+      ar_stall_from = cycle;
+      ar_stall_until = cycle + 1000000;
+      base = first_beats;
+      request(1, 0);
+      wait_count(COUNT_FIRST_BEATS, base + 1);
+      if (variant == 1) repeat (3) @(negedge core_clk);
+      else while (!arvalid_now) @(negedge core_clk);
+      core_reset(8, 1);
+      ar_stall_until = cycle + 20;
+      base = first_beats;
+      request(1, 0);
+      arm(1, 1, DTYPE_INT64, OPERATOR_SUM);
+      request(1, 0);
+      wait_count(COUNT_FIRST_BEATS, base + 1);
+      @(posedge core_clk);
+      if (variant != 1) begin
+        bit early;
+        early = host_reads.size() > 0;
+        foreach (pending_reads[i]) if (pending_reads[i].owner < 0) early = 1;
+        if (early) fail("request accepted before the reads from before the core reset had returned");
+      end
+      wait_idle(4);
+    end
+
+    // a long reset under traffic
+    progress("long core reset under traffic");
+    for (int i = 0; i < 12; i++) request(i % 4, 42 + i / 4);
+    core_cycles(50);
+    core_reset(37);
+    after_core_reset(3, 50);
+    read_counters();
+  endtask
+
+  task automatic after_host_reset(input int peer);
+    request(3, peer);
+    read(3, SELECT_WORD_B);
+    wait_idle(4);
+  endtask
+
+  // a host reset in every beat of an answer, and while a request is staged
+  task automatic run_host_reset();
+    longint base;
+    packet_t packet;
+    watchdog_cycles = 30000;
+    set_host(20);
+
+    for (int position = 0; position < 8; position++) begin
+      progress($sformatf("host reset after answer beat %0d", position));
+      arm_working_set();
+      wait_idle(4);
+      r_beat_spacing = 30;
+      base = tx_beats;
+      request(1, position);
+      read(1, SELECT_WORD_B);
+      request(2, position);
+      read_counters();
+      wait_count(COUNT_TX_BEATS, base + 1 + position);
+      host_reset(4 + position % 2, 1);
+      r_beat_spacing = 0;
+      after_host_reset(position);
+
+      // the peer's bit stays set until the next write
+      request(1, position);
+      read(1, SELECT_WORD_B);
+      arm(1, 64, DTYPE_INT64, OPERATOR_SUM);
+      request(1, position);
+      read_counters();
+      wait_idle(4);
+    end
+
+    // a request paused in staging with a read waiting behind it
+    for (int offset = 0; offset < 4; offset++) begin
+      progress($sformatf("host reset %0d cycles into a pause after request beat 3", 4 * offset));
+      arm_working_set();
+      wait_idle(4);
+      base = rx_beats;
+      packet = request_packet(1, 20 + offset);
+      packet.gaps[4] = 16'd24;
+      send(packet);
+      read(1, SELECT_WORD_A);
+      read(2, SELECT_COUNTERS);
+      wait_count(COUNT_RX_BEATS, base + 4);
+      repeat (4 * offset) @(negedge core_clk);
+      host_reset(4, 1);
+      after_host_reset(20 + offset);
+    end
+
+    // the read of a request decided just before the reset, in every cycle of its hand-over
+    for (int offset = 0; offset < 10; offset++) begin
+      progress($sformatf("host reset %0d cycles after a first beat", offset));
+      arm_working_set();
+      wait_idle(4);
+      base = first_beats;
+      request(1, 10 + offset);
+      wait_count(COUNT_FIRST_BEATS, base + 1);
+      repeat (offset) @(negedge core_clk);
+      host_reset(4, 1);
+      after_host_reset(10 + offset);
+      credit_probe(1);
+    end
+
+    // a first beat in each cycle around the end of the reset
+    for (int delay = 0; delay < 14; delay++) begin
+      progress($sformatf("request %0d cycles after the host reset starts", delay));
+      arm_working_set();
+      wait_idle(4);
+      fork
+        host_reset(4);
+        begin
+          repeat (delay) @(negedge core_clk);
+          if (delay % 2 == 0) request(1, 20 + delay);
+          else request(150 + delay, 0);
+          read(1, SELECT_WORD_B);
+        end
+      join
+      after_host_reset(20 + delay);
+      read(1, SELECT_WORD_B);
+      credit_probe(2);
+    end
+
+    // requests arriving through a long host reset
+    progress("requests during a long host reset");
+    arm_working_set();
+    wait_idle(4);
+    fork
+      host_reset(40);
+      for (int i = 0; i < 12; i++) begin
+        request(i % 4, 30 + i / 4);
+        if (i % 3 == 0) read(i % 4, SELECT_WORD_B);
+      end
+    join
+    after_host_reset(36);
+
+    // read addresses held and queued when the reset comes
+    progress("host reset with axi_arready held low");
+    arm_working_set();
+    wait_idle(4);
+    ar_stall_from = cycle;
+    ar_stall_until = cycle + 70;
+    base = first_beats;
+    for (int op = 0; op < 4; op++) request(op, 40);
+    wait_count(COUNT_FIRST_BEATS, base + 4);
+    host_reset(9, 1);
+    after_host_reset(41);
+
+    // read data lost from the buffer while the operand is still arriving
+    progress("host reset with read data waiting for the operand");
+    set_host(0);
+    arm_working_set();
+    wait_idle(4);
+    base = rx_beats;
+    packet = request_packet(2, 44);
+    packet.gaps[2] = 16'd40;
+    send(packet);
+    request(0, 44);
+    wait_count(COUNT_RX_BEATS, base + 2);
+    repeat (20) @(negedge core_clk);
+    host_reset(4, 1);
+    after_host_reset(45);
+    read_counters();
+  endtask
+
+endpackage

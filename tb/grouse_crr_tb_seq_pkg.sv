@@ -1,0 +1,184 @@
+// Grouse-CRR test steps
+
+package grouse_crr_tb_seq_pkg;
+
+  import grouse_crr_tb_pkg::*;
+  import grouse_crr_tb_env_pkg::*;
+  import grouse_crr_tb_board_pkg::*;
+  import grouse_crr_tb_check_pkg::*;
+
+  // context words that the tests wrote last
+  logic [63:0] context_of[256];
+  logic [63:0] planned[256];
+  int generation = 1;
+
+  function automatic logic [63:0] arm_word(input int operation, input int peers, input bit dtype,
+                                          input logic [1:0] operator, input logic [7:0] responses = 8'h00);
+    logic [47:0] base;
+    base = base_of(operation, generation++);
+    base[RESP_FIELD +: 8] = responses;
+    return context_word(base, peers, dtype, operator);
+  endfunction
+
+  task automatic arm(input int operation, input int peers, input bit dtype, input logic [1:0] operator,
+                     input logic [7:0] responses = 8'h00);
+    context_of[operation] = arm_word(operation, peers, dtype, operator, responses);
+    planned[operation] = '0;
+    send(write_packet(operation, context_of[operation]));
+  endtask
+
+  // arm with a random datatype and operator
+  task automatic arm_mixed(input int operation, input int peers = 64);
+    bit dtype;
+    dtype = random_percent(50);
+    arm(operation, peers, dtype, dtype ? 2'(random_below(3)) : OPERATOR_SUM);
+  endtask
+
+  task automatic request(input int operation, input int peer);
+    planned[operation][peer] = 1'b1;
+    send(request_packet(operation, peer));
+  endtask
+
+  task automatic read(input int operation, input int select);
+    send(read_packet(operation, select));
+  endtask
+
+  task automatic read_counters();
+    send(read_packet(random_below(256), SELECT_COUNTERS));
+  endtask
+
+  // read back both words of an operation
+  task automatic read_context(input int operation);
+    read(operation, SELECT_WORD_A);
+    read(operation, SELECT_WORD_B);
+  endtask
+
+  // delay a packet's first beat to the given distance from the one before
+  function automatic packet_t after(input packet_t packet, input int spacing);
+    packet_t spaced;
+    spaced = packet;
+    spaced.gaps[0] = 16'(spacing - 1);
+    return spaced;
+  endfunction
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || sender_busy) @(posedge core_clk);
+  endtask
+
+  task automatic wait_first_beats(input longint count);
+    while (first_beats < count) @(posedge core_clk);
+  endtask
+
+  function automatic bit reads_done();
+    foreach (pending_reads[i]) begin
+      if (pending_reads[i].owner >= 0 && !records[pending_reads[i].owner].may_host_reset) return 0;
+    end
+    return host_reads.size() == 0;
+  endfunction
+
+  // wait for every answer and host read, then watch a quiet port
+  task automatic wait_idle(input int settle = 24);
+    wait_sent();
+    core_cycles(2);
+    while (waits_for_answers() || !reads_done() || answer_active) @(posedge core_clk);
+    core_cycles(settle);
+  endtask
+
+  // Reset stimulus changes at the falling edge, as a flop on the reset's own clock would have
+  // changed it just after the rising edge.
+  task automatic core_reset(input int length = 8, input bit at_once = 0);
+    if (!at_once) @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic next_host_negedge();
+    @(negedge core_clk);
+    while (!host_edge) @(negedge core_clk);
+  endtask
+
+  task automatic host_reset(input int length = 4, input bit at_once = 0);
+    if (!at_once || !host_edge) next_host_negedge();
+    host_rst_n = 1'b0;
+    repeat (length) next_host_negedge();
+    host_rst_n = 1'b1;
+  endtask
+
+  // both resets from one host edge, each at its own length
+  task automatic both_resets(input int core_length = 8, input int host_length = 4, input bit at_once = 0);
+    if (!at_once || !host_edge) next_host_negedge();
+    fork
+      core_reset(core_length, 1);
+      host_reset(host_length, 1);
+    join
+  endtask
+
+  // reach the falling edge after a port counter has got to its target
+  localparam int COUNT_RX_BEATS = 0;
+  localparam int COUNT_FIRST_BEATS = 1;
+  localparam int COUNT_TX_BEATS = 2;
+  localparam int COUNT_R_BEATS = 3;
+
+  function automatic longint count_of(input int which);
+    case (which)
+      COUNT_RX_BEATS: return rx_beats;
+      COUNT_FIRST_BEATS: return first_beats;
+      COUNT_TX_BEATS: return tx_beats;
+      default: return r_handshakes;
+    endcase
+  endfunction
+
+  task automatic wait_count(input int which, input longint target);
+    do @(negedge core_clk); while (count_of(which) < target);
+  endtask
+
+  // find a peer that no request since the last write has used
+  function automatic int free_peer(input int operation, input int peers = 64);
+    int start;
+    start = random_below(peers);
+    for (int i = 0; i < peers; i++) begin
+      if (!planned[operation][(start + i) % peers]) return (start + i) % peers;
+    end
+    return -1;
+  endfunction
+
+  task automatic set_host(input int latency, input int ready_percent = 100, input int gap_percent = 0);
+    host_latency = latency;
+    ar_ready_percent = ready_percent;
+    r_gap_percent = gap_percent;
+  endtask
+
+  task automatic set_receiver(input int buffer, input int percent = 100);
+    credit_buffer = buffer;
+    drain_percent = percent;
+  endtask
+
+  // With axi_arready held low the four read credits admit exactly four requests, and the fifth waits.
+  task automatic credit_probe(input int operation);
+    longint base;
+    wait_idle(4);
+    ar_stall_from = cycle;
+    ar_stall_until = cycle + 1000000;
+    base = first_beats;
+    for (int i = 0; i < 5; i++) request(operation, free_peer(operation));
+    core_cycles(80);
+    if (first_beats - base != 4) begin
+      fail($sformatf("%0d requests accepted with axi_arready held low, expected 4", first_beats - base));
+    end
+    ar_stall_until = cycle;
+    wait_idle(4);
+  endtask
+
+  function automatic void progress(input string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // fail a step whose back-pressure never happened
+  function automatic void expect_stalls(input string what, input longint earlier, input longint later);
+    if (later == earlier) fail($sformatf("%s never held a transfer back", what));
+    else progress($sformatf("%s held %0d transfers back", what, later - earlier));
+  endfunction
+
+
+endpackage
