@@ -38,3 +38,4 @@ selftest:
 	bash scripts/test_check_floorplan.sh
 	bash scripts/test_check_vt_mix.sh
 	bash scripts/test_check_rules.sh
+	bash scripts/test_check_xprop.sh

@@ -438,16 +438,20 @@ module crr_packetizer
     always_ff @(posedge tx_clk) begin
         tx_data <= slot_zero[queue_head] ? 256'd0 : slot_data[queue_head];
         tx_meta <= header_read_data;
-        tx_last <= slot_last[queue_head];
-        tx_status <= slot_status[queue_head];
         tx_tag <= slot_tag[queue_head];
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n || !core_rst_n) begin
             tx_valid <= 1'b0;
+            tx_last <= 1'b0;
+            tx_status <= '0;
         end else begin
             tx_valid <= queue_pop;
+            if (queue_pop) begin
+                tx_last <= slot_last[queue_head];
+                tx_status <= slot_status[queue_head];
+            end
         end
     end
 
