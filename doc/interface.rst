@@ -535,6 +535,10 @@ affected by a host reset. For requests:
 - A request whose first beat arrives while the host domain is in reset, or that is decided while it is, gets the
   one-beat ``HOST_RESET`` answer and needs no read credit. It does not set its peer's bit.
 
+The host domain counts as in reset from the second ``host_clk`` edge at which ``host_rst_n`` is sampled low to the
+second edge at which it is sampled high. A request whose first beat arrives up to two host cycles after the release
+can therefore still get ``HOST_RESET``.
+
 An accepted request answered with ``HOST_RESET`` keeps its peer's bit, so a retry from that peer is a duplicate until
 you write the operation's context again.
 
