@@ -138,3 +138,68 @@ Grouse-CRR interface. Testbench runs are named by their ``+test`` argument.
        with ``k mod 4`` = 1 or 3, and offsets count from the die origin.
      - The rule check on the database after the power grid, before placement (zero shapes on reserved tracks), and on
        the routed database
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan worked five more cases through it, all at the edges of the transmit credits, the read
+queue and the resets. Each case fails on the plan as written, and each is closed by a rule that is now part of the
+Grouse-CRR specification or the Grouse-CRR interface. The testbench drives every case on the design, and all of them
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Fails on the plan
+     - Rule in the design
+     - Run
+   * - SR-1
+     - A request, three configuration reads and a request, with the first request's host data late, so that both
+       reads return back to back. The second result entered the array right behind the first while the three
+       one-beat answers waited, and the two-beat buffer lost a result beat. If the second result took the last
+       transmit credits, the first one-beat answer could never leave and no credit came back.
+     - yes
+     - Transmit credits are reserved in ring order, two for each host beat. A host beat enters the array only after
+       every one-beat answer ahead of it has been placed, and a one-beat answer is held back in the cycle in which
+       it would meet a result beat at a full buffer.
+     - ``test=mixed`` (one to seven one-beat answers of each kind between a late result and the next, with
+       plenty, exactly enough, starved and two credits), ``test=host_reset`` (the same pair behind about 40
+       ``HOST_RESET`` answers)
+   * - SR-2
+     - A core reset alone while ``axi_arvalid`` is high and ``axi_arready`` low. Emptying the read queue withdrew
+       the address before its handshake. With 64 reads outstanding on a slow host, fresh read credits let 64 more
+       reads go out, 128 in all.
+     - yes
+     - The address presented at the core reset stays until its handshake, and its data is discarded. The core
+       gets its read credits back only when every read issued before the reset, the presented one included, has
+       completed.
+     - ``test=core_reset`` (the address held over the reset, and 60 to 64 reads outstanding with new traffic at
+       once). The host model fails any run with more than 64 reads outstanding or a request accepted while old
+       reads are outstanding.
+   * - SR-3
+     - Host beats 0 and 1 of a tag in the array and none of its result beats sent when a host reset starts. A tag
+       that had not started by the plan's wording got the one-beat error, and its four result beats left later
+       under the next tag.
+     - yes
+     - A tag is started when its first host beat enters the array, and a started tag is completed to eight beats.
+       A tag whose four host beats have all entered is answered normally.
+     - ``test=host_reset`` (a host reset 0 to 11 cycles after host beat 1, before any result beat has left)
+   * - SR-4
+     - A request admitted without a read credit in the last cycle of a host reset and decided after it. It issued
+       a read, so the core held five credits for four queue entries, and with ``axi_arready`` low a fifth read was
+       queued and lost.
+     - yes, the plan does not say in which stage the reset is seen
+     - The host reset state at the first beat is carried to the decide stage, and such a request gets
+       ``HOST_RESET``.
+     - ``test=host_reset`` (a request in each cycle around the end of a host reset with ``axi_arready`` held low
+       and more requests behind it, at most four reads held)
+   * - SR-5
+     - A host base of 0x1F80 gives a burst across a 4 KB boundary, and a base of 0x1008 needs five bus beats.
+     - yes
+     - Segments are 256-byte aligned. A configuration write with any of base bits 7 to 0 set is invalid and leaves
+       the operation unarmed.
+     - ``test=errors`` (bases 0x1F80, 0x1008 and 0x0001 unarmed, 0x1000, 0x1F00 and 0xFF_FFFF_FF00 armed). The host
+       model checks the alignment and the 4 KB boundary of every read in every run.

@@ -22,6 +22,7 @@ module grouse_crr_host_model
   typedef struct {
     logic [47:0] address;
     longint due;
+    bit old;
   } read_entry_t;
 
   read_entry_t reads[$];
@@ -50,10 +51,11 @@ module grouse_crr_host_model
   endfunction
 
   // drive the next read data beat, or hold the one not yet taken
-  function automatic void drive_read_data();
+  function automatic void drive_read_data(input bit read_ended);
     logic [7:0] responses;
     if (axi_rvalid && !axi_rready) return;
     if (reads.size() > 0 && reads[0].due <= cycle && cycle >= next_beat_cycle && !random_percent(r_gap_percent)) begin
+      if (read_ended && beat == 0 && reads[0].due < cycle) waiting_read_starts++;
       responses = responses_of_address(reads[0].address);
       axi_rvalid <= 1'b1;
       axi_rdata <= host_beat(reads[0].address, beat);
@@ -72,8 +74,15 @@ module grouse_crr_host_model
     if (axi_araddr[7:0] != 8'd0) fail($sformatf("axi_araddr %h not 256-byte aligned", axi_araddr));
   endfunction
 
+  // check a read as it is handshaked
+  function automatic void check_read(input logic [47:0] address);
+    if (13'(address[11:0]) + 13'd256 > 13'd4096) fail($sformatf("read of %h crosses a 4 KB boundary", address));
+    if (reads.size() > 64) fail($sformatf("%0d host reads outstanding, at most 64 allowed", reads.size()));
+  endfunction
+
   function automatic void host_step();
     event_t item;
+    bit read_ended;
 
     // reset the interconnect with the host domain
     if (!host_rst_n) begin
@@ -110,6 +119,7 @@ module grouse_crr_host_model
     if (axi_rvalid && !axi_rready) r_stalls++;
 
     // read data handshake
+    read_ended = 1'b0;
     if (axi_rvalid && axi_rready) begin
       r_handshakes++;
       item = '{default: '0};
@@ -121,13 +131,19 @@ module grouse_crr_host_model
       if (beat == 4) begin
         void'(reads.pop_front());
         beat = 0;
+        read_ended = 1'b1;
       end
+      if (beat == r_pause_beat && beat != 0) next_beat_cycle += longint'(r_pause_cycles);
     end
 
     // read address handshake
     if (axi_arvalid && axi_arready) begin
       ar_handshakes++;
-      reads.push_back('{address: axi_araddr, due: cycle + longint'(host_latency)});
+      ar_log.push_back(axi_araddr);
+      reads.push_back('{address: axi_araddr, old: presented_in_core_reset || !core_rst_n,
+                        due: cycle + longint'(host_latency) +
+                             longint'(extra_latency.exists(axi_araddr) ? extra_latency[axi_araddr] : 0)});
+      check_read(axi_araddr);
       item = '{default: '0};
       item.kind = EVENT_AR;
       item.at = cycle;
@@ -140,7 +156,7 @@ module grouse_crr_host_model
     held = axi_arvalid && !axi_arready;
     held_address = axi_araddr;
 
-    drive_read_data();
+    drive_read_data(read_ended);
     axi_arready <= next_ready();
   endfunction
 
@@ -172,6 +188,13 @@ module grouse_crr_host_model
 
     arvalid_now = axi_arvalid;
     if (host_edge) host_step();
+
+    // Reads issued before a core reset are old, and so is an address presented during one.
+    if (!core_rst_n) foreach (reads[i]) reads[i].old = 1'b1;
+    old_reads = (presenting && presented_in_core_reset) ? 1 : 0;
+    foreach (reads[i]) if (reads[i].old) old_reads++;
+    host_outstanding = reads.size();
+    if (host_outstanding > host_outstanding_worst) host_outstanding_worst = host_outstanding;
   end
 
 endmodule

@@ -77,6 +77,7 @@ package grouse_crr_tb_board_pkg;
 
   // host reset history
   bit host_in_reset = 1'b0;
+  longint host_reset_cycle = -1000;
   longint host_release_cycle = -1000;
   int reset_event = 0;
   bit event_cut[int];
@@ -200,6 +201,9 @@ package grouse_crr_tb_board_pkg;
     record_t record;
     logic [7:0] expected_last;
     expected_last = (packet.beats == 8) ? 8'h80 : 8'h01;
+    if (packet.kind == KIND_REQUEST && old_reads > 0) begin
+      fail($sformatf("request accepted with %0d host reads from before the core reset still outstanding", old_reads));
+    end
     if (packet.kind != KIND_READ && packet.last_pattern != expected_last) count(3);
     if (packet.kind == KIND_WRITE) begin
       apply_write(int'(packet.meta[55:48]), packet.data[63:0], at);
@@ -257,6 +261,7 @@ package grouse_crr_tb_board_pkg;
   // host reset sampled low for the first time
   function automatic void host_reset_start(input longint at);
     host_in_reset = 1;
+    host_reset_cycle = at;
     reset_event++;
     event_cut[reset_event] = 0;
     foreach (host_reads[i]) begin

@@ -10,6 +10,7 @@ package grouse_crr_tb_check_pkg;
   bit answer_active = 1'b0;
   int answer_id = 0;
   int answer_beat = 0;
+  longint answer_first_cycle = 0;
   bit [4:1] answer_fits;
   logic [255:0] answer_expected[8];
 
@@ -21,6 +22,17 @@ package grouse_crr_tb_check_pkg;
   longint window_last_cycle = -1;
   longint window_beats = 0;
   bit window_open = 1'b0;
+
+  // One-beat answers that leave between two results with at most this many idle cycles on either side
+  localparam int TIGHT_GAP = 2;
+  longint result_end_cycle = -100;
+  longint single_end_cycle = -100;
+  int singles_in_run = -1;
+  longint squeezed_singles = 0;
+
+  // eight-beat answers cut by a host reset before their first beat left
+  longint cut_before_leaving = 0;
+  int cut_results_most = 0;
 
   function automatic void drop_pending(input int id);
     for (int i = 0; i < pending_reads.size(); i++) begin
@@ -230,10 +242,46 @@ package grouse_crr_tb_check_pkg;
       if (status == STATUS_HOST_RESET) begin
         event_cut[record.reset_event] = 1;
         partial_answers++;
+        if (answer_first_cycle > host_reset_cycle) begin
+          cut_before_leaving++;
+          for (int m = 4; m >= 1; m--) begin
+            if (answer_fits[m] && m <= record.beats_before_reset) begin
+              if (2 * m > cut_results_most) cut_results_most = 2 * m;
+              break;
+            end
+          end
+        end
       end
     end
     result_answers++;
     finish_answer();
+  endfunction
+
+  // find a later accepted request whose header a beat carries
+  function automatic int later_result(input logic [63:0] meta);
+    for (int i = 1; i < ring.size(); i++) begin
+      if (records[ring[i]].outcome == OUTCOME_ACCEPT && records[ring[i]].meta == meta) return ring[i];
+    end
+    return -1;
+  endfunction
+
+  // follow results and the one-beat answers that leave between them
+  function automatic void note_order(input bit result, input bit last, input longint at);
+    if (!result) begin
+      if (singles_in_run == 0 && at <= result_end_cycle + 1 + TIGHT_GAP) singles_in_run = 1;
+      else if (singles_in_run > 0 && at == single_end_cycle + 1) singles_in_run++;
+      else singles_in_run = -1;
+      single_end_cycle = at;
+      return;
+    end
+    if (answer_beat == 0) begin
+      if (singles_in_run > 0 && at <= single_end_cycle + 1 + TIGHT_GAP) squeezed_singles += singles_in_run;
+      singles_in_run = -1;
+    end
+    if (last) begin
+      result_end_cycle = at;
+      singles_in_run = 0;
+    end
   endfunction
 
   // transmit beat received
@@ -247,6 +295,15 @@ package grouse_crr_tb_check_pkg;
       return;
     end
     record = records[answer_id];
+    if (answer_beat == 0) answer_first_cycle = at;
+
+    // a result beat of a later tag ahead of a one-beat answer
+    if (record.outcome != OUTCOME_ACCEPT && later_result(meta) >= 0) begin
+      fail($sformatf("result beat of the request at cycle %0d left ahead of the one-beat answer to the packet at cycle %0d",
+                     records[later_result(meta)].first_cycle, record.first_cycle));
+    end
+    note_order(record.outcome == OUTCOME_ACCEPT && !(answer_beat == 0 && last), last, at);
+
     case (record.outcome)
       OUTCOME_READ: check_one_beat(record, data, meta, last, status, STATUS_OK, record.word, record.mask);
       OUTCOME_BAD_KIND: check_one_beat(record, data, meta, last, status, STATUS_BAD_KIND, record.meta, '1);

@@ -64,9 +64,17 @@ package grouse_crr_tb_env_pkg;
   int r_gap_percent = 0;
   int r_beat_spacing = 0;
   logic [2047:0] host_overlay[logic [47:0]];
+  int extra_latency[logic [47:0]];
+  int r_pause_beat = 0;
+  int r_pause_cycles = 0;
   longint ar_handshakes = 0;
   longint r_handshakes = 0;
   bit arvalid_now = 1'b0;
+  logic [47:0] ar_log[$];
+  int host_outstanding = 0;
+  int host_outstanding_worst = 0;
+  int old_reads = 0;
+  longint waiting_read_starts = 0;
 
   // cycles in which a port held a transfer back
   longint rx_stalls = 0;

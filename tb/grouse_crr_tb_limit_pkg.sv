@@ -206,6 +206,24 @@ package grouse_crr_tb_limit_pkg;
     read_counters();
     wait_idle();
 
+    // Only the 256-byte aligned bases arm, so no read can cross a 4 KB boundary.
+    progress("host base alignment");
+    begin
+      logic [47:0] bases[6];
+      bases = '{48'h1F80, 48'h1008, 48'h0001, 48'h1000, 48'h1F00, 48'h00FF_FFFF_FF00};
+      foreach (bases[i]) begin
+        word = context_word(bases[i], 64, DTYPE_INT64, OPERATOR_SUM);
+        context_of[80 + i] = word;
+        planned[80 + i] = '0;
+        send(write_packet(80 + i, word));
+        request(80 + i, 0);
+        request(80 + i, 1);
+        read(80 + i, SELECT_WORD_A);
+      end
+      read_counters();
+    end
+    wait_idle();
+
     // reserved kind and framing errors
     progress("reserved kind and framing errors");
     for (int i = 0; i < 4; i++) send(reserved_packet());

@@ -24,6 +24,43 @@ package grouse_crr_tb_reset_pkg;
     wait_idle(4);
   endtask
 
+  // Core resets with 60 or more reads outstanding on a slow host, then new traffic at once. The old reads
+  // hold the read credits until they have all returned.
+  task automatic core_reset_many_reads();
+    longint base_reads;
+    int outstanding;
+    watchdog_cycles = cycle + 20000;
+    for (int variant = 0; variant < 3; variant++) begin
+      set_host(900);
+      arm_working_set();
+      wait_idle(4);
+      base_reads = ar_handshakes;
+      for (int i = 0; i < 64; i++) request(i % 4, free_peer(i % 4));
+      while (ar_handshakes < base_reads + 60 + variant) @(negedge core_clk);
+      if (variant == 1) begin
+        ar_stall_from = cycle;
+        ar_stall_until = cycle + 200;
+        while (!arvalid_now) @(negedge core_clk);
+      end
+      if (variant == 2) core_cycles(60);
+      outstanding = host_outstanding;
+      if (arvalid_now) progress($sformatf("core reset with %0d reads outstanding and one presented", outstanding));
+      else progress($sformatf("core reset with %0d reads outstanding", outstanding));
+      if (outstanding < 60) fail($sformatf("only %0d reads outstanding at the core reset", outstanding));
+      core_reset(8, 1);
+
+      // new contexts and requests from the first cycle after the reset
+      set_host(30);
+      arm_working_set();
+      for (int i = 0; i < 70; i++) begin
+        request(i % 4, free_peer(i % 4));
+        if (i % 8 == 0) read(i % 4, SELECT_WORD_B);
+      end
+      wait_idle(4);
+    end
+    progress($sformatf("at most %0d host reads outstanding", host_outstanding_worst));
+  endtask
+
   // a core reset in every beat of a request and of an answer
   task automatic run_core_reset();
     longint base;
@@ -126,6 +163,8 @@ package grouse_crr_tb_reset_pkg;
       end
       wait_idle(4);
     end
+
+    core_reset_many_reads();
 
     // a long reset under traffic
     progress("long core reset under traffic");
@@ -263,6 +302,131 @@ package grouse_crr_tb_reset_pkg;
     host_reset(4, 1);
     after_host_reset(45);
     read_counters();
+    wait_idle(4);
+
+    host_reset_in_array();
+    host_reset_read_stall();
+    host_reset_late_results();
+  endtask
+
+  // Host beats 0 and 1 of a read come at once and beat 2 much later, so that a host reset can find result beats
+  // in the array before the first of them has left.
+  task automatic host_reset_in_array();
+    longint base;
+    longint cut;
+    watchdog_cycles = cycle + 20000;
+    set_host(20);
+    r_pause_beat = 2;
+    r_pause_cycles = 60;
+    cut = cut_before_leaving;
+    for (int offset = 0; offset < 12; offset++) begin
+      progress($sformatf("host reset %0d cycles after host beat 1, before any result beat leaves", offset));
+      arm_working_set();
+      wait_idle(4);
+      base = r_handshakes;
+      request(1, 50 + offset);
+      read(1, SELECT_WORD_B);
+      request(2, 50 + offset);
+      read_counters();
+      wait_count(COUNT_R_BEATS, base + 2);
+      repeat (offset) @(negedge core_clk);
+      host_reset(4, 1);
+      after_host_reset(50 + offset);
+    end
+    r_pause_cycles = 0;
+    if (cut_before_leaving == cut) fail("no host reset came before the first beat of a started answer left");
+    if (cut_results_most < 4) fail($sformatf("answers cut before leaving carried at most %0d result beats",
+                                             cut_results_most));
+    progress($sformatf("%0d answers cut before their first beat left, up to %0d result beats each",
+                       cut_before_leaving - cut, cut_results_most));
+  endtask
+
+  // A request in the last cycles of a host reset, then more while axi_arready stays low. The block holds
+  // at most four reads, whether or not the first request took a credit.
+  task automatic host_reset_read_stall();
+    longint base;
+    longint admitted;
+    int log_start;
+    int held;
+    watchdog_cycles = cycle + 30000;
+    set_host(20);
+    for (int delay = 0; delay < 14; delay++) begin
+      progress($sformatf("request %0d cycles after the host reset starts, axi_arready low", delay));
+      arm_working_set();
+      for (int op = 4; op < 12; op++) arm(op, 64, DTYPE_INT64, OPERATOR_SUM);
+      wait_idle(4);
+      ar_stall_from = cycle;
+      ar_stall_until = cycle + 1000000;
+      base = first_beats;
+      log_start = ar_log.size();
+      fork
+        host_reset(4);
+        begin
+          repeat (delay) @(negedge core_clk);
+          for (int op = 4; op < 12; op++) request(op, delay);
+        end
+      join
+      core_cycles(120);
+      admitted = first_beats - base;
+      ar_stall_until = cycle;
+      wait_idle(4);
+
+      // count the reads of the requests admitted while axi_arready was low
+      held = 0;
+      for (int i = log_start; i < ar_log.size(); i++) begin
+        for (int op = 4; op < 4 + admitted; op++) if (ar_log[i] == context_of[op][47:0]) held++;
+      end
+      if (admitted < 4) fail($sformatf("%0d requests admitted with axi_arready low, expected at least 4", admitted));
+      if (held > 4) fail($sformatf("%0d reads held with axi_arready low, at most 4 allowed", held));
+      progress($sformatf("%0d requests admitted with axi_arready low, %0d of them with a read", admitted, held));
+      credit_probe(3);
+    end
+  endtask
+
+  // Late result pairs behind dozens of one-beat HOST_RESET answers that wait for transmit credits
+  task automatic host_reset_late_results();
+    int buffers[5];
+    int holds[5];
+    longint starts;
+    watchdog_cycles = cycle + 40000;
+    buffers = '{2, 4, 11, 19, 255};
+    holds = '{20, 60, 95, 130, 300};
+    for (int variant = 0; variant < 5; variant++) begin
+      progress($sformatf("late result pair behind HOST_RESET answers, %0d credits held for %0d cycles",
+                         buffers[variant], holds[variant]));
+      set_host(20);
+      set_receiver(buffers[variant]);
+      core_reset();
+      arm_working_set();
+      arm(20, 64, DTYPE_INT64, OPERATOR_SUM);
+      arm(21, 64, DTYPE_FP64, OPERATOR_SUM);
+      wait_idle(4);
+      drain_stall_until = cycle + 1000000;
+      fork
+        host_reset(140);
+        begin
+          core_cycles(6);
+          for (int i = 0; i < 30; i++) begin
+            request(i % 4, free_peer(i % 4));
+            if (i % 3 == 0) read(i % 4, SELECT_WORD_B);
+          end
+          wait_sent();
+        end
+      join
+      core_cycles(12);
+      starts = waiting_read_starts;
+      late_result_pair(3, SINGLE_MIX, 10 + variant, 20, 21);
+      fork
+        wait_idle(4);
+        begin
+          core_cycles(holds[variant]);
+          drain_stall_until = cycle;
+        end
+      join
+      if (waiting_read_starts == starts) fail("the second read did not return right behind the late one");
+    end
+    set_receiver(255);
+    core_reset();
   endtask
 
 endpackage

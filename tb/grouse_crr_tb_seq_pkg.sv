@@ -170,6 +170,51 @@ package grouse_crr_tb_seq_pkg;
     wait_idle(4);
   endtask
 
+  // kinds of one-beat answers placed between two results
+  localparam int SINGLE_READS = 0;
+  localparam int SINGLE_NOT_ARMED = 1;
+  localparam int SINGLE_BAD_KIND = 2;
+  localparam int SINGLE_MIX = 3;
+
+  // request to an operation, armed again when its peers are used up
+  task automatic fresh_request(input int operation);
+    int peer;
+    peer = free_peer(operation);
+    if (peer < 0) begin
+      arm(operation, 64, DTYPE_INT64, OPERATOR_SUM);
+      peer = free_peer(operation);
+    end
+    request(operation, peer);
+  endtask
+
+  // Send a request whose host data is held back by delay cycles, the given one-beat answers, and a second request.
+  // The second read returns behind the first, so the two reads reach the block back to back.
+  task automatic late_result_pair(input int singles, input int style, input int delay, input int late_operation,
+                                  input int next_operation);
+    int operand_cycles;
+    operand_cycles = 8;
+    fresh_request(late_operation);
+    if (free_peer(next_operation) < 0) arm(next_operation, 64, DTYPE_INT64, OPERATOR_SUM);
+    for (int i = 0; i < singles; i++) begin
+      case (style == SINGLE_MIX ? i % 3 : style)
+        SINGLE_READS: begin
+          read(next_operation, random_below(4));
+          operand_cycles += 1;
+        end
+        SINGLE_NOT_ARMED: begin
+          send(request_packet(255, i));
+          operand_cycles += 8;
+        end
+        default: begin
+          send(reserved_packet());
+          operand_cycles += 1;
+        end
+      endcase
+    end
+    fresh_request(next_operation);
+    extra_latency[context_of[late_operation][47:0]] = delay + operand_cycles;
+  endtask
+
   function automatic void progress(input string message);
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction

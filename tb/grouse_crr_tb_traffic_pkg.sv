@@ -159,6 +159,100 @@ package grouse_crr_tb_traffic_pkg;
     end
     wait_idle();
     read_counters();
+    wait_idle();
+
+    run_late_results();
+  endtask
+
+  // Send one late result pair, with the receiver's drain held for hold cycles when hold is not zero.
+  // With exact set, the credits are exactly those of the pair's answers, which must all leave before the release.
+  task automatic late_result_step(input int singles, input int style, input int delay, input int hold,
+                                  input bit exact);
+    longint starts;
+    longint target;
+    starts = waiting_read_starts;
+    target = answers + 2 + singles;
+    if (hold > 0) drain_stall_until = cycle + 1000000;
+    late_result_pair(singles, style, delay, 20, 21);
+    fork
+      wait_idle(4);
+      if (hold > 0) begin
+        core_cycles(hold);
+        if (exact && answers < target) begin
+          fail($sformatf("%0d of %0d answers sent with exactly enough credits", answers - (target - 2 - singles),
+                         2 + singles));
+        end
+        drain_stall_until = cycle;
+      end
+    join
+    if (waiting_read_starts == starts) fail("the second read did not return right behind the late one");
+  endtask
+
+  // advertise a new credit buffer and arm the two operations again
+  task automatic restart_receiver(input int buffer);
+    set_receiver(buffer);
+    core_reset();
+    arm(20, 64, DTYPE_INT64, OPERATOR_SUM);
+    arm(21, 64, DTYPE_FP64, OPERATOR_SUM);
+  endtask
+
+  // one-beat answers between a late result and the result behind it
+  task automatic run_late_results();
+    int step;
+    int buffers[4];
+    longint squeezed;
+    watchdog_cycles = cycle + 80000;
+    set_host(40);
+
+    // plenty of credits
+    progress("one-beat answers between a late result and the next one");
+    set_receiver(255);
+    arm(20, 64, DTYPE_INT64, OPERATOR_SUM);
+    arm(21, 64, DTYPE_FP64, OPERATOR_SUM);
+    squeezed = squeezed_singles;
+    for (int singles = 1; singles <= 7; singles += 2) begin
+      for (int style = SINGLE_READS; style <= SINGLE_MIX; style++) begin
+        for (int delay = 10; delay <= 13; delay++) late_result_step(singles, style, delay, 0, 0);
+      end
+    end
+    late_result_step(24, SINGLE_READS, 10, 0, 0);
+    late_result_step(24, SINGLE_MIX, 11, 0, 0);
+    if (squeezed_singles == squeezed) fail("no one-beat answer left directly between two results");
+    progress($sformatf("%0d one-beat answers left directly between two results", squeezed_singles - squeezed));
+
+    // exactly enough credits, advertised again for each step
+    progress("late result pairs with exactly enough credits");
+    step = 0;
+    for (int singles = 1; singles <= 7; singles += 2) begin
+      for (int style = SINGLE_READS; style <= SINGLE_MIX; style++) begin
+        restart_receiver(16 + singles);
+        late_result_step(singles, style, 10 + step % 4, 400, 1);
+        step++;
+      end
+    end
+
+    // Starve the credits ahead of the late result and release them at a range of times around its data.
+    buffers = '{2, 9, 10, 12};
+    foreach (buffers[i]) begin
+      progress($sformatf("late result pairs with %0d credits, starved then released", buffers[i]));
+      restart_receiver(buffers[i]);
+      step = 0;
+      for (int singles = 1; singles <= 7; singles += 2) begin
+        for (int style = SINGLE_READS; style <= SINGLE_MIX; style++) begin
+          late_result_step(singles, style, 10 + step % 4, 70 + 9 * (step % 8), 0);
+          core_cycles(buffers[i] + 4);
+          step++;
+        end
+      end
+    end
+
+    // the smallest buffer, drained as it fills
+    progress("late result pairs with 2 credits");
+    restart_receiver(2);
+    for (int singles = 1; singles <= 7; singles += 2) begin
+      for (int style = SINGLE_READS; style <= SINGLE_MIX; style++) late_result_step(singles, style, 11, 0, 0);
+    end
+    restart_receiver(255);
   endtask
 
   // corner cases of the arithmetic from the reference model's vectors

@@ -8,14 +8,15 @@ period_ns=0.909
 only=""
 
 usage() {
-    echo "usage: $0 [--only NAME] [--period NS]"
-    echo "  builds the bench of design.json with Verilator in build/tb/ and runs each of its plusargs entries"
+    echo "usage: $0 [--only NAME] [--period NS] [--work DIR]"
+    echo "  builds the bench of design.json with Verilator in DIR (default build/tb/) and runs each of its plusargs entries"
 }
 
 while [ $# -gt 0 ]; do
     case "$1" in
         --only) only="$2"; shift 2 ;;
         --period) period_ns="$2"; shift 2 ;;
+        --work) work=$(mkdir -p "$2" && cd "$2" && pwd); shift 2 ;;
         -h|--help) usage; exit 0 ;;
         *) usage; exit 2 ;;
     esac
