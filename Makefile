@@ -2,9 +2,10 @@
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF_CONFIG := signoff/grouse_crr.toml
-PLACED_DB := build/flow/place/grouse_crr.odb
+PLACED_DB := build/flow/place/place.odb
 JOBS ?= 8
 
 .PHONY: all test ci function early check-place selftest model
@@ -17,7 +18,7 @@ include model/murphi/model.mk
 # run the checks that every landing must pass
 test: ci
 
-ci: selftest function flow-place early check-place
+ci: flow-place function selftest early check-place
 
 # judge the RTL and the testbench
 function:

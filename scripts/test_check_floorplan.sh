@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-placed=${1:-build/flow/place/grouse_crr.odb}
+placed=${1:-build/flow/place/place.odb}
 shift || true
 work=build/checks/floorplan_test
 check() {
