@@ -4,9 +4,9 @@ Grouse-CRR specification
 Grouse-CRR is the collective reduction responder of the fabric NIC. It takes read-and-reduce requests from one network
 port, reads the matching 256-byte segment from host memory, adds it to the operand that the request carries, and
 returns the results in request order. The NIC holds two instances, one for each port. The block is one flat level,
-``grouse_crr``, built on ASAP7 for a 1.1 GHz core clock, with about 50,000 standard cells and nine SRAM macros. It has
-no hardened partition, because a flat run of this size fits the machine and needs no timing or IR-drop budget between
-levels.
+``grouse_crr``, built on ASAP7 for a 1.1 GHz core clock, with about 43,000 standard cells after synthesis and nine
+SRAM macros. It has no hardened partition, because a flat run of this size fits the machine and needs no timing or
+IR-drop budget between levels.
 
 What the block does at its ports, including the packet formats, the answers and their order, is specified in the
 Grouse-CRR interface. This document describes how the block is built.
@@ -417,8 +417,13 @@ with the macros counted.
    * - Core at 1.25:1
      - 177.9 x 142.3 um
 
-The first outline is 178.5 x 142.8 um (25,490 um\ :sup:`2`, 55.6%), rounded to whole rows and sites by the floorplan
-script. The figures below are for that outline, in core coordinates. The first synthesis sets the final outline.
+The first synthesis of the full design at ``LANES`` = 4 gives 42,841 cells, well under the planned 50,000, so the
+planned size of the block is corrected to about 43,000 synthesized cells, or about 46,400 once scan flops, taps and
+placement buffers are in. At ``LANES`` = 2 the count is 32,599. Only four lanes meet the throughput, so ``LANES``
+stays 4. The floorplan script counts each flop at the area of its scan twin, which gives 6,957.5 um\ :sup:`2` of
+cells. With the macros that is a core of 176.688 x 140.400 um (56.2%) and a die of 181.008 x 144.720 um (1.251:1),
+rounded to whole rows and sites. The figures below were derived for the first estimate, and the floorplan script
+places the macros by the same rules on the final outline (the staging row then runs from x = 48.9 to 145.8 um).
 
 The floorplan follows the data flow. The receive stream enters on the west, the host data comes down from the north, the
 staging data comes up from the south, and the results leave on the east. The 512-bit host bus and both staging banks
@@ -467,8 +472,9 @@ The units are placed as follows:
 - The packetizer stands east of the staging row, around the header macro.
 
 The band between the staging row and the host strip is only about 45 um tall. The lanes must fit in it at about 65%
-density. If the first synthesis shows that they do not, the lanes spread east and west of the staging row before the
-outline changes.
+density. The first synthesis gives about 685 um\ :sup:`2` a lane with the six-stage adder, 2,740 um\ :sup:`2` for
+four, which is 63% of the 4,360 um\ :sup:`2` above the staging row. The placer spreads them east and west of the row
+as well, as the placed layout in ``runs/place.png`` shows, so the outline needs no change.
 
 Pin placement
 ~~~~~~~~~~~~~

@@ -59,7 +59,7 @@ def area_um2(block, master):
 
 def read_settings(path):
     settings = {}
-    assignment = re.compile(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$")
+    assignment = re.compile(r"^(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$")
     with open(path) as handle:
         for line in handle:
             match = assignment.match(line.split("#", 1)[0])

@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at ``LANES`` = 4. Timing is setup at SS (0.63 V, 100 C) in mode
+func with 5% OCV, 25 ps setup uncertainty, scan flops swapped in and ideal clocks, from the placement stage's own
+report. Hold is at SS with ideal clocks. No run has been routed yet, so overflow and DRC counts do not exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Placed cells
+     - Utilization
+     - Record
+   * - P1
+     - first full RTL, four-stage FP64 adder, stock adder map
+     - placement
+     - -291.2
+     - -31,909.5
+     - -7.5
+     - not routed
+     - not routed
+     - 48,315
+     - 56.7%
+     - :doc:`p1-p4-adder-timing`
+   * - P2
+     - Han-Carlson adder map
+     - placement
+     - -189.5
+     - -23,215.4
+     - -7.5
+     - not routed
+     - not routed
+     - 47,938
+     - 56.6%
+     - :doc:`p1-p4-adder-timing`
+   * - P3
+     - six-stage FP64 adder
+     - placement
+     - -105.0
+     - -970.2
+     - -7.5
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`p1-p4-adder-timing`
+   * - P4
+     - ABC keeps logic levels (``dc2 -l``)
+     - placement
+     - +112.0
+     - 0.0
+     - -7.5
+     - not routed
+     - not routed
+     - 46,420
+     - 56.5%
+     - :doc:`p1-p4-adder-timing`
+
+Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Cell area (um\ :sup:`2`)
+     - SLVT share
+   * - 4
+     - 42,841
+     - 6,134.3
+     - 7.7%
+   * - 2
+     - 32,599
+     - 4,884.9
+     - 7.0%
+
+``runs/place.png`` is the placed layout of P4, written by ``flow/scripts/place.tcl`` with the supply nets hidden
+and reduced to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 32``.
