@@ -459,6 +459,9 @@ Each accepted request issues exactly one read of 256 bytes: ``axi_araddr`` is th
 burst crosses a 4 KB boundary. Reads are issued in the order of their requests. Once ``axi_arvalid`` is high, it stays
 high with the same address until ``axi_arready`` is sampled high, even across a core reset.
 
+While ``axi_arready`` is high, the block presents the reads waiting in its read queue on consecutive ``host_clk``
+cycles, with no idle cycle between handshakes.
+
 Host beat ``k`` (0 to 3) of a read holds operand beats ``2k`` in ``axi_rdata[255:0]`` and ``2k+1`` in
 ``axi_rdata[511:256]``. So element ``e`` of the lower half goes to lane ``e``, and element ``e`` of the upper half too.
 
