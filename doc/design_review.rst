@@ -139,6 +139,17 @@ Grouse-CRR interface. Testbench runs are named by their ``+test`` argument.
      - The rule check on the database after the power grid, before placement (zero shapes on reserved tracks), and on
        the routed database
 
+Status of the covering runs
+---------------------------
+
+Every testbench run named above passes on the RTL, in ``signoff run --only lock,design,bench,mutants,coverage``.
+The four-state Icarus run (``scripts/check_xprop.sh``) passes, after it found ``tx_last`` and ``tx_status`` unknown
+before the first answer and the RTL was changed to reset them. For DR-7, a synthesis-only timing run of one lane gave
+372 to 415 ps a stage at SS, and placed setup at SS is +112 ps (run P4 in ``runs/``). For DR-9 and DR-15, the rule
+check (``scripts/check_rules.py``) counts zero on the databases after the power grid and after placement, and fails on
+its wide-landing and reserved-stack cases. For DR-10, the floorplan check passes on the placed database. Not run yet:
+the clock skew script of DR-8, which needs the clock tree, and the rule check on a routed database.
+
 Second reading of the plan
 --------------------------
 
