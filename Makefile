@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/grouse_crr.toml
 PLACED_DB := build/flow/place/place.odb
 JOBS ?= 8
 
-.PHONY: all test ci function early check-place selftest model
+.PHONY: all test ci function early check-place check-rules selftest model
 
 all: flow-place
 
@@ -18,7 +18,7 @@ include model/murphi/model.mk
 # run the checks that every landing must pass
 test: ci
 
-ci: flow-place function selftest early check-place
+ci: flow-place function selftest early check-place check-rules
 
 # judge the RTL and the testbench
 function:
@@ -31,6 +31,11 @@ early: $(PLACED_DB)
 # hold the placed design to the floorplan and scan targets
 check-place: $(PLACED_DB)
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DB)
+
+# count rule violations after the power grid and after placement
+check-rules: $(PLACED_DB)
+	openroad -exit -no_init -python scripts/check_rules.py build/flow/pdn/pdn.odb --rules build/flow/rules/rules.json
+	openroad -exit -no_init -python scripts/check_rules.py $(PLACED_DB) --rules build/flow/rules/rules.json
 
 # test the project's own checks and models
 selftest:
