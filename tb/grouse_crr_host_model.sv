@@ -3,6 +3,7 @@
 module grouse_crr_host_model
   import grouse_crr_tb_pkg::*;
   import grouse_crr_tb_env_pkg::*;
+  import grouse_crr_tb_board_pkg::*;
 (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -37,6 +38,11 @@ module grouse_crr_host_model
   logic mid_arvalid = 1'b0;
   logic mid_rready = 1'b0;
   logic [47:0] mid_araddr = '0;
+  bit ready_before = 1'b0;
+
+  // A read counts as waiting from 12 cycles after its request's first beat, four more than the issue latency
+  // limit, because the bench cannot see the request enter the host domain's read queue.
+  localparam int SETTLE_CYCLES = 12;
 
   initial begin
     axi_arready = 1'b0;
@@ -80,6 +86,45 @@ module grouse_crr_host_model
     if (reads.size() > 64) fail($sformatf("%0d host reads outstanding, at most 64 allowed", reads.size()));
   endfunction
 
+  // count the reads of accepted requests that must be in the read queue by now
+  function automatic int settled_reads(output longint oldest);
+    int count;
+    int owner;
+    count = 0;
+    oldest = -1;
+    foreach (pending_reads[i]) begin
+      owner = pending_reads[i].owner;
+      if (owner < 0 || !records.exists(owner)) continue;
+      if (records[owner].may_host_reset || records[owner].affected) continue;
+      if (records[owner].first_cycle > cycle - SETTLE_CYCLES) continue;
+      if (count == 0) oldest = records[owner].first_cycle;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // While axi_arready is high, every waiting read must be presented, so that handshakes follow each other.
+  function automatic void check_back_to_back();
+    int waiting;
+    longint oldest;
+    waiting = settled_reads(oldest);
+    if (axi_arready && !ready_before) begin
+      ar_rises++;
+      ar_rise_waiting_last = waiting;
+      if (waiting > ar_rise_waiting_most) ar_rise_waiting_most = waiting;
+    end
+    if (axi_arready && !axi_arvalid && waiting > 0) begin
+      fail($sformatf("axi_arvalid low with axi_arready high and %0d reads waiting (oldest request at cycle %0d)",
+                     waiting, oldest));
+    end
+
+    // measure runs of handshakes on consecutive host cycles
+    if (axi_arready && axi_arvalid) ar_run++;
+    else ar_run = 0;
+    if (ar_run > ar_run_longest) ar_run_longest = ar_run;
+    ready_before = axi_arready;
+  endfunction
+
   function automatic void host_step();
     event_t item;
     bit read_ended;
@@ -97,6 +142,8 @@ module grouse_crr_host_model
       beat = 0;
       held = 1'b0;
       presenting = 1'b0;
+      ar_run = 0;
+      ready_before = 1'b1;
       axi_rvalid <= 1'b0;
       axi_arready <= random_percent(50);
       return;
@@ -114,6 +161,8 @@ module grouse_crr_host_model
       if (!axi_arvalid) fail("axi_arvalid dropped before its handshake");
       else if (axi_araddr != held_address) fail("axi_araddr changed before its handshake");
     end
+
+    if (checks_on) check_back_to_back();
 
     if (axi_arvalid && !axi_arready) ar_stalls++;
     if (axi_rvalid && !axi_rready) r_stalls++;

@@ -76,6 +76,13 @@ package grouse_crr_tb_env_pkg;
   int old_reads = 0;
   longint waiting_read_starts = 0;
 
+  // reads waiting when axi_arready rises, and the longest run of AR handshakes
+  longint ar_rises = 0;
+  int ar_rise_waiting_last = 0;
+  int ar_rise_waiting_most = 0;
+  int ar_run = 0;
+  int ar_run_longest = 0;
+
   // cycles in which a port held a transfer back
   longint rx_stalls = 0;
   longint ar_stalls = 0;

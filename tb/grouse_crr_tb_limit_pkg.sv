@@ -62,6 +62,8 @@ package grouse_crr_tb_limit_pkg;
 
     address_stalls = ar_stalls;
     receive_stalls = rx_stalls;
+    ar_rise_waiting_most = 0;
+    ar_run_longest = 0;
     for (int round = 0; round < 8; round++) begin
       int count;
       stall = 20 + 12 * round;
@@ -75,6 +77,7 @@ package grouse_crr_tb_limit_pkg;
     end
     expect_stalls("axi_arready", address_stalls, ar_stalls);
     expect_stalls("the read queue", receive_stalls, rx_stalls);
+    expect_back_to_back(4);
 
     // random stalls on both channels
     progress("random stalls on both channels");

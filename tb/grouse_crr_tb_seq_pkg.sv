@@ -157,6 +157,7 @@ package grouse_crr_tb_seq_pkg;
   // With axi_arready held low the four read credits admit exactly four requests, and the fifth waits.
   task automatic credit_probe(input int operation);
     longint base;
+    longint rises;
     wait_idle(4);
     ar_stall_from = cycle;
     ar_stall_until = cycle + 1000000;
@@ -166,7 +167,14 @@ package grouse_crr_tb_seq_pkg;
     if (first_beats - base != 4) begin
       fail($sformatf("%0d requests accepted with axi_arready held low, expected 4", first_beats - base));
     end
+
+    // release the four reads as one burst
+    rises = ar_rises;
     ar_stall_until = cycle;
+    while (ar_rises == rises) @(posedge core_clk);
+    if (ar_rise_waiting_last != 4) begin
+      fail($sformatf("axi_arready rose with %0d reads waiting after the probe, expected 4", ar_rise_waiting_last));
+    end
     wait_idle(4);
   endtask
 
@@ -225,5 +233,16 @@ package grouse_crr_tb_seq_pkg;
     else progress($sformatf("%s held %0d transfers back", what, later - earlier));
   endfunction
 
+  // fail a step in which axi_arready never rose over a queue of waiting reads
+  function automatic void expect_back_to_back(input int minimum);
+    if (ar_rise_waiting_most < minimum) begin
+      fail($sformatf("axi_arready rose with at most %0d reads waiting, expected %0d", ar_rise_waiting_most, minimum));
+    end else if (ar_run_longest < minimum) begin
+      fail($sformatf("at most %0d AR handshakes in a row, expected %0d", ar_run_longest, minimum));
+    end else begin
+      progress($sformatf("axi_arready rose with up to %0d reads waiting, longest run of AR handshakes %0d",
+                         ar_rise_waiting_most, ar_run_longest));
+    end
+  endfunction
 
 endpackage
