@@ -30,7 +30,7 @@ figures are from run P4 in `runs/`, with ideal clocks.
 | Rule 2, padding overlaps | 0 | 0 after placement (970 padded cells) | `scripts/check_rules.py` |
 | Rule 3, shapes on reserved tracks | 0 | 0 after the power grid and after placement | `scripts/check_rules.py` |
 | Cells | planned about 43,000 (50,000 first estimate) | 42,841 at `LANES` = 4, 32,599 at `LANES` = 2 | `make synth-count` |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
 
 Figures that pass through an SRAM rest on the kit's typical-only, abstract fakeram views and are estimates.
@@ -57,7 +57,7 @@ Open:
   `signoff run`. Every check that needs them stands in `signoff/pending`.
 - The clock skew script (DR-8) and the rule check on a routed database (rule 1).
 - Hold is not repaired yet, and the fast corner and mode shift are not timed outside the early run.
-- The mutant figures sit exactly at the bars (26 of 30, 14 of 20). The survivors change only the staging phase
+- The mutant figures are at or just above the bars (26 of 30, 15 of 20). The survivors change only the staging phase
   alignment, clock-gate enables, a macro clock's edge in zero-delay simulation, or logic that no output reads.
 
 ## Documents
