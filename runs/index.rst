@@ -84,3 +84,6 @@ Cell counts at the first synthesis of the final RTL (``make synth-count``, same 
 
 ``runs/place.png`` is the placed layout of P4, written by ``flow/scripts/place.tcl`` with the supply nets hidden
 and reduced to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 32``.
+
+``make ci`` on a clean checkout at commit 8dfa359, with an empty HOME, took 18.5 minutes on 8 threads and
+reproduced P4's figures exactly (WNS +112.0 ps, TNS 0, 46,420 placed cells, 56.5% with taps).
