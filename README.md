@@ -11,8 +11,8 @@ and nine SRAM macros, under three manufacturability rules on clock layers, cell 
 ## Targets and results
 
 The block is not signed off. The flow reaches placement, and the whole sign-off run, which needs the routed layout,
-has not been made. Figures come from commit 8dfa359 (RTL, testbench and flow), reproduced by `make ci` on a clean checkout in 18.5 minutes; the placement
-figures are from run P4 in `runs/`, with ideal clocks.
+has not been made. Figures come from commit 8dfa359 (RTL, testbench and flow), reproduced by `make ci` on a clean
+checkout in 18.5 minutes. The placement figures are from run P4 in `runs/`, with ideal clocks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
