@@ -45,3 +45,4 @@ selftest:
 	bash scripts/test_check_vt_mix.sh
 	bash scripts/test_check_rules.sh
 	bash scripts/test_check_xprop.sh
+	bash scripts/test_flow_checks.sh
