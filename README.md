@@ -49,7 +49,7 @@ Closed:
 - Constraints for modes func and shift, and the flow through placement with scan flops swapped in, meeting setup at
   SS after placement.
 - The project's own checks, each seen to fail on a bad input: floorplan and scan targets, Vt mix, the three
-  manufacturability rules, and a four-state reset simulation.
+  manufacturability rules, a four-state reset simulation, and the flow's own stage checks.
 
 Open:
 
