@@ -577,6 +577,12 @@ The M8 straps run east to west, and their stacks land on odd M6 tracks. The M8 t
 tracks repeat together every 0.640 um, and the closest pair is the M8 track at 0.596 um and M6 track 9 at 0.592 um. An
 M8 strap pitch that is a multiple of 0.640 um keeps every strap on the M8 grid and every stack row on an odd M6 track.
 
+Each crossing of an M5 strap under an M8 strap carries three stacks, at its two ends and at its middle. Every landing
+takes an M6 track, and over the macros, which block M1 to M4, M6 is the only horizontal routing layer. A stack on every
+odd track of a crossing left a quarter of the M6 tracks for signals there, and global routing overflowed between the
+staging macros. With three stacks, the placement stage's estimate of the static drop rose from 1.01% to 1.59% on VDD
+and from 1.34% to 2.02% on VSS, inside the 2.5% limit.
+
 IR-drop budget
 ~~~~~~~~~~~~~~
 

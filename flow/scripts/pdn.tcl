@@ -121,6 +121,14 @@ foreach net_name {VDD VSS} {
             if {[llength $rows] == 0} {
                 continue
             }
+
+            # keep three stacks at each crossing
+            # Every landing takes an M6 track at the strap, and over the macros M6 is the only horizontal layer, so a
+            # full column of stacks left a quarter of the M6 tracks for signals there and global routing overflowed.
+            # Three cuts in parallel carry a crossing's current with a negligible drop.
+            if {[llength $rows] > 3} {
+                set rows [list [lindex $rows 0] [lindex $rows [expr {[llength $rows] / 2}]] [lindex $rows end]]
+            }
             foreach y $rows {
                 odb::dbSBox_create $swire $via56 $x $y STRIPE
                 odb::dbSBox_create $swire $m6 [expr {$x - $landing}] [expr {$y - $half_width}] \
