@@ -1,0 +1,258 @@
+# Grouse-CRR clock tree
+
+source [file join [file dirname [info script]] load.tcl]
+set_thread_count $::env(FLOW_THREADS)
+
+# read the slow and fast views
+# The SRAMs have one typical view, which stands in at both corners under the SDC's 10% derate.
+define_corners ss ff
+foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach lib [lsort [glob $kit/lib/asap7sc7p5t_*_${tag}_*.lib]] {
+        read_liberty -corner $corner $lib
+    }
+    foreach lib [lsort [glob $kit/lib/fake*.lib]] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(FLOW_IN)
+puts "stage: loaded $::env(FLOW_IN)"
+set block [ord::get_db_block]
+
+# read the constraints and the rule settings
+read_constraints $::env(FLOW_SDC)
+source $kit/openroad/setRC.tcl
+source $rules/clock_layers.tcl
+source $rules/padding.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
+
+# The platform estimates clock wire at 51 ohm/um. Trunks route on M6 and M7 at about 12 ohm/um, and only trunk nets
+# take the clock wire setting, so estimate them on M6.
+set_wire_rc -clock -layer M6
+
+# Follow a clock net up to its port. Return an empty string behind a clock gate.
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Return 1 if a net clocks a flop or a macro directly.
+proc is_leaf {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isBlock] || [string match SDF* [$master getName]])} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# take the SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocked them well ahead of the flops. They are hung on the
+# register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend macro_clocks [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
+
+# build the tree from LVT buffers
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -balance_levels -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# give each SRAM a leaf buffer of its own
+# A leaf net of the register tree ends 20 to 50 um from the SRAM clock pins, and hanging the pins on it clocked them
+# about 100 ps after the flops. Drive them instead from a buffer at the pins, fed by the net that feeds the nearest
+# leaf buffer, so that they see one leaf stage like the flops.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || ![is_leaf $output]} {
+        continue
+    }
+    set root [ungated_root $output]
+    if {$root ne ""} {
+        lappend leaves [list $inst $root]
+    }
+}
+set macro_pins [dict create]
+set macro_roots [dict create]
+foreach entry $macro_clocks {
+    lassign $entry iterm root
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+    dict set macro_roots [[$iterm getInst] getName] $root
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {name pins} $macro_pins {
+    set root [dict get $macro_roots $name]
+    set box [[lindex $pins 0] getBBox]
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf buffer leaf_root
+        if {$leaf_root ne $root} {
+            continue
+        }
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $buffer]
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf buffer of $root for $name"
+    }
+    set feed [[[lindex $best 1] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    puts [format "cts: %s clocked by sram_clock_buffer_%d from %s, %.1f um from its leaf buffer" $name $index \
+        [$feed getName] [ord::dbu_to_microns [lindex $best 0]]]
+    incr index
+}
+estimate_parasitics -placement
+repair_clock_nets
+
+# balance the two roots
+# CTS builds each clock alone. Delay the root of the shorter tree with buffers at its port until the mean insertions
+# agree within the step of one buffer, because crossings between the domains are timed in one core period.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set root_buffers 0
+for {set step 0} {$step < 16} {incr step} {
+    estimate_parasitics -placement
+    set core_mean [mean_clock_arrival core_clk ss]
+    set host_mean [mean_clock_arrival host_clk ss]
+    set gap [expr {$core_mean - $host_mean}]
+    puts [format "cts: mean insertion at SS core_clk %.1f ps, host_clk %.1f ps" $core_mean $host_mean]
+    if {abs($gap) <= 12.0} {
+        break
+    }
+    set port [expr {$gap > 0 ? "host_clk" : "core_clk"}]
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [$box xMin]]
+    set y [ord::dbu_to_microns [expr {[[$block getCoreArea] yMax] - 2000}]]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name ${port}_delay_$step -net_name ${port}_delayed_$step
+    incr root_buffers
+}
+puts "cts: $root_buffers delay buffers at the clock roots"
+detailed_placement
+
+# time the ports against the built tree
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "cts: before repair, SS WNS %.1f ps, hold WNS %.1f ps at SS and %.1f ps at FF" \
+    [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff]]
+
+# repair setup and hold at both corners
+repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+
+# Free scan_en for hold repair, so that the chains' QN to SI paths are repaired as they will be timed in the shift mode.
+# Those paths have no logic, and with BUFx2 alone the repair hit its buffer limit at 9,904 cells, so the HB delay
+# cells that the platform bars are allowed here.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# give the trunk nets double spacing on M6 and M7
+create_ndr -name clock_trunk -spacing {M6 *2 M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunks 0
+set mixed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    if {[is_leaf $net]} {
+        foreach iterm [$net getITerms] {
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+                incr mixed
+                break
+            }
+        }
+        continue
+    }
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
+}
+puts "cts: $trunks trunk nets on clock_trunk, $mixed leaf nets that also feed a clock gate"
+
+# report timing at both corners
+estimate_parasitics -placement
+check_constraints
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $out/timing.rpt
+report_clock_skew -setup -digits 1 >> $out/timing.rpt
+report_clock_skew -hold -digits 1 >> $out/timing.rpt
+set summary [open $out/cts.rpt w]
+foreach corner {ss ff} {
+    set wns [sta::worst_slack -max -corner $corner]
+    set tns [sta::total_negative_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts $summary [format "%s_wns_ps %.1f" $corner $wns]
+    puts $summary [format "%s_tns_ps %.1f" $corner $tns]
+    puts $summary [format "%s_hold_wns_ps %.1f" $corner $hold]
+    puts [format "cts: %s WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [string toupper $corner] $wns $tns $hold]
+}
+
+# record the mean insertion of each tree
+foreach clock {core_clk host_clk} {
+    foreach corner {ss ff} {
+        puts $summary [format "%s_%s_insertion_ps %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
+puts $summary "root_delay_buffers $root_buffers"
+puts $summary "trunk_nets $trunks"
+puts $summary "mixed_leaf_nets $mixed"
+close $summary
+
+save_checkpoint cts

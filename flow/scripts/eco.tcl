@@ -1,0 +1,113 @@
+# Grouse-CRR timing ECO on the routed database
+
+source [file join [file dirname [info script]] load.tcl]
+set_thread_count $::env(FLOW_THREADS)
+
+# read the slow and fast views
+define_corners ss ff
+foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach lib [lsort [glob $kit/lib/asap7sc7p5t_*_${tag}_*.lib]] {
+        read_liberty -corner $corner $lib
+    }
+    foreach lib [lsort [glob $kit/lib/fake*.lib]] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(FLOW_IN)
+puts "stage: loaded $::env(FLOW_IN)"
+set block [ord::get_db_block]
+
+# read the constraints against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $kit/openroad/setRC.tcl
+source $rules/clock_layers.tcl
+source $rules/padding.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
+
+# read the wires extracted from the routed database
+# Extraction ran in a session of its own, because it drops the router's patches from the database it reads.
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/drt.spef
+}
+
+proc timing_summary {label} {
+    set figures {}
+    foreach corner {ss ff} {
+        lappend figures [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
+    }
+    lassign $figures ss_setup ss_hold ff_setup ff_hold
+    puts [format "eco: %s, setup WNS %.1f ps at SS and %.1f ps at FF, hold WNS %.1f ps at SS and %.1f ps at FF" \
+        $label $ss_setup $ff_setup $ss_hold $ff_hold]
+    return $figures
+}
+set before [timing_summary "routed"]
+lassign $before ss_setup ss_hold ff_setup ff_hold
+set worst_setup [expr {min($ss_setup, $ff_setup)}]
+set worst_hold [expr {min($ss_hold, $ff_hold)}]
+
+# snapshot the placement
+set snapshot [dict create]
+foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# repair the last violations
+set changed 0
+if {$worst_setup < 0 || $worst_hold < 0} {
+    global_route -start_incremental
+    if {$worst_setup < 0} {
+        repair_timing -setup -skip_pin_swap -repair_tns 100
+    }
+    if {$worst_hold < 0} {
+        unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+        repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+    }
+    detailed_placement
+    global_connect
+
+    # free the wires of every net whose pins moved or changed
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq \
+                [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: $changed cells added, moved or resized, [dict size $touched] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $out/eco_violations.rpt \
+        -or_seed 1 -verbose 1
+    estimate_parasitics -global_routing
+    set after [timing_summary "after the ECO, wires of changed nets estimated"]
+} else {
+    puts "eco: no violation at either corner, nothing to repair"
+    set after $before
+}
+
+# write the summary
+set handle [open $out/eco.rpt w]
+foreach label {before after} figures [list $before $after] {
+    foreach name {ss_setup ss_hold ff_setup ff_hold} value $figures {
+        puts $handle [format "%s_%s_wns_ps %.1f" $label $name $value]
+    }
+}
+puts $handle "changed_cells $changed"
+close $handle
+
+save_checkpoint eco

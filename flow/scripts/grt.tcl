@@ -1,0 +1,106 @@
+# Grouse-CRR global routing
+
+source [file join [file dirname [info script]] load.tcl]
+set_thread_count $::env(FLOW_THREADS)
+
+# read the slow and fast views
+define_corners ss ff
+foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach lib [lsort [glob $kit/lib/asap7sc7p5t_*_${tag}_*.lib]] {
+        read_liberty -corner $corner $lib
+    }
+    foreach lib [lsort [glob $kit/lib/fake*.lib]] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(FLOW_IN)
+puts "stage: loaded $::env(FLOW_IN)"
+set block [ord::get_db_block]
+
+# read the constraints against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $kit/openroad/setRC.tcl
+source $rules/padding.tcl
+
+# set the layers
+# Non-leaf clock nets take M6 and M7, every other net M2 to M7. M6 and M7 are left whole, since their reserved tracks
+# are already out of the grid.
+source $rules/clock_layers.tcl
+set_global_routing_layer_adjustment M2-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# route
+tee -variable messages {global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt \
+    -allow_congestion -verbose}
+
+# read the overflow per layer
+set summary [open $out/grt.rpt w]
+set layers 0
+set total_overflow ""
+foreach line [split $messages \n] {
+    if {[regexp {^\s*(M\d+)\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> layer \
+            resource demand usage horizontal vertical overflow]} {
+        puts $summary "${layer}_usage_pct $usage"
+        puts $summary "${layer}_overflow $overflow"
+        incr layers
+    } elseif {[regexp {^\s*Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> \
+            resource demand usage horizontal vertical overflow]} {
+        set total_overflow $overflow
+        puts $summary "total_usage_pct $usage"
+        puts $summary "total_overflow $overflow"
+    }
+}
+if {$layers == 0 || $total_overflow eq ""} {
+    close $summary
+    error "grt: no congestion table in the router's report"
+}
+puts "grt: total overflow $total_overflow"
+
+# count trunk guides that run below M6
+# A guide on a lower layer that spans more than one routing cell is wiring, not pin access.
+set grid [$block getGCellGrid]
+set cells_x [$grid getGridX]
+set tile [expr {[lindex $cells_x 1] - [lindex $cells_x 0]}]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunks 0
+set low_guides 0
+foreach net [$block getNets] {
+    if {$trunk_rule eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    incr trunks
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getRoutingLevel] < 6 && max([$box dx], [$box dy]) > $tile} {
+            incr low_guides
+        }
+    }
+}
+puts $summary "trunk_nets $trunks"
+puts $summary "trunk_guides_below_m6 $low_guides"
+puts "grt: $trunks trunk nets, $low_guides guides below M6 beyond pin access"
+
+# report timing on the global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $out/timing.rpt
+foreach corner {ss ff} {
+    set wns [sta::worst_slack -max -corner $corner]
+    set tns [sta::total_negative_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts $summary [format "%s_wns_ps %.1f" $corner $wns]
+    puts $summary [format "%s_tns_ps %.1f" $corner $tns]
+    puts $summary [format "%s_hold_wns_ps %.1f" $corner $hold]
+    puts [format "grt: %s WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [string toupper $corner] $wns $tns $hold]
+}
+close $summary
+
+save_checkpoint grt
+
+# draw the congestion
+save_image -width 1000 -display_option {{Heat Maps/Routing Congestion} true} -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Clock false} \
+    $out/congestion.png
