@@ -8,17 +8,19 @@ SIGNOFF_CONFIG := signoff/grouse_crr.toml
 PLACED_DB := build/flow/place/place.odb
 JOBS ?= 8
 
-.PHONY: all test ci function early check-place check-rules selftest model
+.PHONY: all test ci function early check-place check-rules check-scan selftest model signoff own-checks \
+  own-scan own-clocks own-rules own-floorplan own-vt own-xprop
 
 all: flow-place
 
 include flow/flow.mk
+include flow/flow2.mk
 include model/murphi/model.mk
 
 # run the checks that every landing must pass
 test: ci
 
-ci: flow-place function selftest early check-place check-rules
+ci: flow-place function selftest early check-place check-rules check-scan
 
 # judge the RTL and the testbench
 function:
@@ -29,8 +31,13 @@ early: $(PLACED_DB)
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DB) --out build/signoff/early
 
 # hold the placed design to the floorplan and scan targets
-check-place: $(PLACED_DB)
+check-place: $(PLACED_DB) stitch
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DB)
+	openroad -exit -no_init -python scripts/check_floorplan.py build/flow2/stitch/stitch.odb
+
+# shift through every stitched chain, and see the simulation fail on a broken chain
+check-scan: stitch
+	bash scripts/test_scan_shift_sim.sh build/flow2/stitch/stitch.odb build/flow2/stitch/chains.txt
 
 # count rule violations after the power grid and after placement
 check-rules: $(PLACED_DB)
@@ -46,3 +53,45 @@ selftest:
 	bash scripts/test_check_rules.sh
 	bash scripts/test_check_xprop.sh
 	bash scripts/test_flow_checks.sh
+
+# rebuild the block to GDS and judge it
+# Every own check runs even when an earlier one fails, and the target fails at the end if any did.
+FINAL := build/flow/final
+OWN_CHECKS := build/checks/own
+
+signoff: flow-final
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
+	exit $$status
+
+own-checks: flow-final
+	@mkdir -p $(OWN_CHECKS); status=0; \
+	for check in scan clocks rules floorplan vt xprop; do \
+	  echo "own-checks: running $$check"; \
+	  if $(MAKE) --no-print-directory own-$$check > $(OWN_CHECKS)/$$check.log 2>&1; then \
+	    echo "own-checks: $$check passed"; \
+	  else \
+	    echo "own-checks: $$check FAILED (see $(OWN_CHECKS)/$$check.log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
+own-scan:
+	bash scripts/scan_shift_sim.sh $(FINAL)/$(FLOW_TOP).v build/flow2/stitch/chains.txt build/checks/scan_final
+
+own-clocks:
+	bash scripts/check_clocks.sh $(FINAL)/$(FLOW_TOP).odb --spef ss=$(FINAL)/$(FLOW_TOP).spef \
+	  --spef ff=$(FINAL)/$(FLOW_TOP).spef --out build/checks/clocks_final
+
+own-rules:
+	openroad -exit -no_init -python scripts/check_rules.py build/flow/pdn/pdn.odb --rules build/flow/rules/rules.json
+	openroad -exit -no_init -python scripts/check_rules.py $(FINAL)/$(FLOW_TOP).odb --rules build/flow/rules/rules.json
+
+own-floorplan:
+	openroad -exit -no_init -python scripts/check_floorplan.py $(FINAL)/$(FLOW_TOP).odb
+
+own-vt:
+	python3 scripts/check_vt_mix.py $(FINAL)/$(FLOW_TOP).v
+
+own-xprop:
+	bash scripts/check_xprop.sh
