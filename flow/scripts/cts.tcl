@@ -153,6 +153,194 @@ dict for {name pins} $macro_pins {
 estimate_parasitics -placement
 repair_clock_nets
 
+# Return the latest arrival of the rising clock edge at a pin, in ps.
+proc clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set time [expr {[[$paths next] arrival] * 1e12}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+# Measure the clock nets that drive flops or SRAMs only. Return a dict of net name to {clock mean driver is_macro},
+# with each clock's mean over all its flops under the clock's name.
+proc measure_leaves {} {
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set leaves [dict create]
+    set sums [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set times {}
+        set clock ""
+        set is_macro 0
+        set pure 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            if {![$master isBlock] && ![string match SDF* [$master getName]]} {
+                if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+                    set pure 0
+                }
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "" || [set time [clock_arrival $pin]] eq ""} {
+                continue
+            }
+            if {$clock eq ""} {
+                set clock [get_name [lindex [get_property $pin clocks] 0]]
+            }
+            lappend times $time
+            if {[$master isBlock]} {
+                set is_macro 1
+            } else {
+                dict lappend sums $clock $time
+            }
+        }
+        if {[llength $times] && $driver ne "" && $pure} {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            dict set leaves [$net getName] [list $clock $mean $driver $is_macro]
+        }
+    }
+    dict for {clock times} $sums {
+        dict set leaves $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $leaves
+}
+
+# move flops off the upper levels
+# The tree builder hangs a few flops directly on a net that also feeds leaf buffers, which clocks them a buffer early.
+# Move each to the nearest leaf buffer on the same net.
+set moved_flops 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set flops {}
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            lappend flops $iterm
+        } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL" &&
+                [is_leaf [[$inst findITerm Y] getNet]]} {
+            lappend children $inst
+        }
+    }
+    if {![llength $flops] || ![llength $children]} {
+        continue
+    }
+    foreach iterm $flops {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        foreach child $children {
+            lassign [$child getLocation] cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $child]
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[[lindex $best 1] findITerm Y] getNet]
+        incr moved_flops
+    }
+}
+puts "cts: $moved_flops flops moved from upper tree levels to leaf nets"
+
+# balance the leaves
+# The tree builder balances the gated branches against the free ones in steps of a whole buffer, which left them 30 ps
+# either side of the mean. Delay each early leaf towards its clock's mean by a smaller leaf buffer, or by a buffer at
+# its input where no size is slow enough. Upsizing a late leaf only loads its trunk, so late flops are left to the
+# rising mean, except the SRAM buffers, whose 25 fF pins take the larger sizes.
+set sizes [lmap size {4 5 6f 8 10 12 16f} {string cat BUFx $size _ASAP7_75t_L}]
+set macro_sizes [lmap size {12 16f 24} {string cat BUFx $size _ASAP7_75t_L}]
+set tolerance 6.0
+set delay_buffers 0
+set resized 0
+set delayed_leaves [dict create]
+for {set round 0} {$round < 10} {incr round} {
+    set leaves [measure_leaves]
+    set worst 0.0
+    set actions 0
+    dict for {name entry} $leaves {
+        if {[llength $entry] != 4} {
+            continue
+        }
+        lassign $entry clock mean driver is_macro
+        set offset [expr {$mean - [dict get $leaves $clock]}]
+        set worst [expr {max($worst, abs($offset))}]
+        if {abs($offset) <= $tolerance} {
+            continue
+        }
+        set index [lsearch $sizes [[$driver getMaster] getName]]
+        if {$offset > 0 && $is_macro} {
+            set macro_index [lsearch $macro_sizes [[$driver getMaster] getName]]
+            if {$macro_index >= 0 && $macro_index < [llength $macro_sizes] - 1} {
+                replace_cell [$driver getName] [lindex $macro_sizes [expr {$macro_index + 1}]]
+                incr resized
+                incr actions
+            }
+        } elseif {$offset < 0 && $index > 0 && ($offset > -20.0 || [dict exists $delayed_leaves $name])} {
+            set steps [expr {int(ceil(-$offset / 5.0))}]
+            replace_cell [$driver getName] [lindex $sizes [expr {max($index - $steps, 0)}]]
+            incr resized
+            incr actions
+        } elseif {$offset < 0 && ![dict exists $delayed_leaves $name]} {
+            # Delay a buffered leaf at its input, and a leaf that a clock gate drives at its output.
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_delay_$delay_buffers]
+            $buffer setLocation {*}[$driver getLocation]
+            $buffer setPlacementStatus PLACED
+            set delayed [odb::dbNet_create $block clock_delay_$delay_buffers]
+            $delayed setSigType CLOCK
+            set input [$driver findITerm A]
+            if {$input ne "NULL"} {
+                set feed [$input getNet]
+                $input disconnect
+                [$buffer findITerm A] connect $feed
+                $input connect $delayed
+            } else {
+                set leaf [$block findNet $name]
+                foreach iterm [$leaf getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $delayed
+                    }
+                }
+                [$buffer findITerm A] connect $leaf
+                set name clock_delay_$delay_buffers
+            }
+            [$buffer findITerm Y] connect $delayed
+            dict set delayed_leaves $name 1
+            incr delay_buffers
+            incr actions
+        }
+    }
+    puts [format "cts: leaf round %d, core_clk mean %.1f ps, worst leaf %.1f ps from its mean, %d changes" $round \
+        [dict get $leaves core_clk] $worst $actions]
+    if {$actions == 0} {
+        break
+    }
+}
+puts "cts: $resized leaf buffers resized, $delay_buffers delay buffers at early leaves"
+
 # balance the two roots
 # CTS builds each clock alone. Delay the root of the shorter tree with buffers at its port until the mean insertions
 # agree within the step of one buffer, because crossings between the domains are timed in one core period.
