@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 
 # repair the last violations
 set changed 0
+set markers 0
 if {$worst_setup < 0 || $worst_hold < 0} {
     global_route -start_incremental
     if {$worst_setup < 0} {
@@ -65,36 +66,54 @@ if {$worst_setup < 0 || $worst_hold < 0} {
         unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
         repair_timing -hold -hold_margin 3 -max_buffer_percent 5
     }
-    detailed_placement
-    global_connect
 
-    # free the wires of every net whose pins moved or changed
-    set touched [dict create]
+    # legalize only new and resized cells
+    # Every other cell is locked while they are placed, so that the rest of the routed timing holds.
+    set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq \
-                [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $snapshot $name]} {
             continue
         }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
+        if {[lindex [dict get $snapshot $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # count the cells that changed
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne \
+                [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            incr changed
+        }
+    }
+    puts "eco: $changed cells added, moved or resized"
+    global_route -end_incremental
+
+    # route every net again from its guides
+    # Rerouting only the touched nets stopped twice, once on port nets that the router could not reconnect (DRT-0206)
+    # and once on an untouched flop pin that lost its access point next to a new buffer (DRT-1231). A full detailed
+    # route from the updated guides avoids both.
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: $changed cells added, moved or resized, [dict size $touched] nets rerouted"
-    global_route -end_incremental
-    detailed_route -output_drc $out/eco_violations.rpt \
-        -or_seed 1 -verbose 1
+    detailed_route -output_drc $out/eco_violations.rpt -or_seed 1 -verbose 1
+    set handle [open $out/eco_violations.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    puts "eco: $markers violations left by the router"
     estimate_parasitics -global_routing
-    set after [timing_summary "after the ECO, wires of changed nets estimated"]
+    set after [timing_summary "after the ECO, estimated from the global routes"]
 } else {
     puts "eco: no violation at either corner, nothing to repair"
     set after $before
@@ -108,6 +127,7 @@ foreach label {before after} figures [list $before $after] {
     }
 }
 puts $handle "changed_cells $changed"
+puts $handle "router_violations $markers"
 close $handle
 
 save_checkpoint eco

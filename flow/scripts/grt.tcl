@@ -59,6 +59,35 @@ if {$layers == 0 || $total_overflow eq ""} {
 }
 puts "grt: total overflow $total_overflow"
 
+# repair slew and timing on the global routes at both corners
+# Hold misses at the SRAM write pins only show once the wires are known, and repairing them here keeps them out of
+# the routed ECO. scan_en is freed for hold repair, so that shift paths are repaired as the shift mode times them.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
+estimate_parasitics -global_routing
+puts [format "grt: before repair, SS WNS %.1f ps, hold WNS %.1f ps at SS and %.1f ps at FF" \
+    [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ss] [sta::worst_slack -min -corner ff]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+tee -variable messages {global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt -verbose}
+if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> total_overflow]} {
+    close $summary
+    error "grt: no congestion table after the incremental route"
+}
+puts $summary "repaired_overflow $total_overflow"
+puts "grt: total overflow $total_overflow after repair"
+if {$total_overflow > 0} {
+    puts "grt: WARNING overflow remains after repair"
+}
+
 # count trunk guides that run below M6
 # A guide on a lower layer that spans more than one routing cell is wiring, not pin access.
 set grid [$block getGCellGrid]
