@@ -327,6 +327,25 @@ def check_pins(block):
            f"{', '.join(off_centre)}".rstrip())
 
 
+# find the highest routing layer that a wire's paths and vias use
+def highest_wire_level(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    highest = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return highest
+        if opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            layers = [via.getTopLayer(), via.getBottomLayer()]
+        else:
+            layers = [decoder.getLayer()]
+        for layer in layers:
+            if layer is not None and layer.getRoutingLevel() > highest:
+                highest = layer.getRoutingLevel()
+
+
 # check the routing layer settings
 def check_layers(db, block):
     top = db.getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
@@ -347,10 +366,8 @@ def check_layers(db, block):
         wire = net.getWire()
         if wire is None:
             continue
-        for box in wire.getGeometry():
-            if box.getTechLayer() is not None and box.getTechLayer().getRoutingLevel() > top:
-                above.add(net.getName())
-                break
+        if highest_wire_level(wire) > top:
+            above.add(net.getName())
     report("signal wires", not above, f"{len(above)} signal nets wired above {TOP_SIGNAL_LAYER} "
            f"{' '.join(sorted(above)[:5])}".rstrip())
 

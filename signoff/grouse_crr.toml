@@ -2,6 +2,10 @@ include = "signoff/grouse_crr.limits.toml"
 design = "design.json"
 patience = 4
 
+# host_clk is core_clk divided by two at the clock generator, with their edges aligned, so crossings between them
+# are timed as synchronous paths in the SDC.
+related_clocks = [["core_clk", "host_clk"]]
+
 [files]
 synth = "build/flow/synth/grouse_crr.v"
 odb = "build/flow/final/grouse_crr.odb"
@@ -42,6 +46,11 @@ reason = "scan flops are swapped in and the chains stitched by the flow after sy
 what = "constant_output"
 names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]"]
 reason = "every host read is one aligned 256-byte INCR burst of four 64-byte beats"
+
+[[allow]]
+what = "constant_output"
+names = ["tx_status[3]"]
+reason = "the status codes are 0 to 6, so the top bit of the 4-bit status field is always zero"
 
 # receive ready and transmit credit take the core streams' budgets
 [[timing.port]]

@@ -7,9 +7,15 @@ load_checkpoint $::env(FLOW_IN)
 set block [ord::get_db_block]
 
 # fill every row
-# Decap cells come first, so that the supply gets what charge the empty sites can hold.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Decap cells come first, so that the supply gets what charge the empty sites can hold. Each Vt has its own fill
+# cells, which the placer matches to the neighbours' implant.
+set fill_masters {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 check_supplies

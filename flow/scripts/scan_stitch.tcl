@@ -247,6 +247,10 @@ source $kit/openroad/setRC.tcl
 source $rules/signal_layers.tcl
 source $rules/padding.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
+
+# buffer the ports
+# A port that meets logic directly sees the board's load and drive at every gate it reaches.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 global_connect
