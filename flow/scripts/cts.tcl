@@ -168,8 +168,8 @@ proc clock_arrival {pin} {
     return $latest
 }
 
-# Measure the clock nets that drive flops or SRAMs only. Return a dict of net name to {clock mean driver is_macro},
-# with each clock's mean over all its flops under the clock's name.
+# Measure the clock nets that drive flops or SRAMs only. Return a dict of net name to
+# {clock mean driver is_macro slew}, with each clock's mean over all its flops under the clock's name.
 proc measure_leaves {} {
     estimate_parasitics -placement
     sta::find_timing_cmd 1
@@ -184,6 +184,7 @@ proc measure_leaves {} {
         set clock ""
         set is_macro 0
         set pure 1
+        set slew 0.0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [$inst getMaster]
@@ -209,11 +210,12 @@ proc measure_leaves {} {
                 set is_macro 1
             } else {
                 dict lappend sums $clock $time
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
             }
         }
         if {[llength $times] && $driver ne "" && $pure} {
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            dict set leaves [$net getName] [list $clock $mean $driver $is_macro]
+            dict set leaves [$net getName] [list $clock $mean $driver $is_macro $slew]
         }
     }
     dict for {clock times} $sums {
@@ -270,7 +272,11 @@ puts "cts: $moved_flops flops moved from upper tree levels to leaf nets"
 # either side of the mean. Delay each early leaf towards its clock's mean by a smaller leaf buffer, or by a buffer at
 # its input where no size is slow enough. Upsizing a late leaf only loads its trunk, so late flops are left to the
 # rising mean, except the SRAM buffers, whose 25 fF pins take the larger sizes.
-set sizes [lmap size {4 5 6f 8 10 12 16f} {string cat BUFx $size _ASAP7_75t_L}]
+# A leaf whose flops see more than 60 ps of slew at SS is upsized instead and never made smaller again, because a few
+# leaves span 80 um and a small buffer there broke the 60 ps limit on clock pins at the typical corner.
+set slew_limit 60.0
+set slew_bound [dict create]
+set sizes [lmap size {4 5 6f 8 10 12 16f 24} {string cat BUFx $size _ASAP7_75t_L}]
 set macro_sizes [lmap size {12 16f 24} {string cat BUFx $size _ASAP7_75t_L}]
 set tolerance 6.0
 set delay_buffers 0
@@ -281,16 +287,23 @@ for {set round 0} {$round < 10} {incr round} {
     set worst 0.0
     set actions 0
     dict for {name entry} $leaves {
-        if {[llength $entry] != 4} {
+        if {[llength $entry] != 5} {
             continue
         }
-        lassign $entry clock mean driver is_macro
+        lassign $entry clock mean driver is_macro slew
         set offset [expr {$mean - [dict get $leaves $clock]}]
         set worst [expr {max($worst, abs($offset))}]
+        set index [lsearch $sizes [[$driver getMaster] getName]]
+        if {!$is_macro && $slew > $slew_limit && $index >= 0 && $index < [llength $sizes] - 1} {
+            replace_cell [$driver getName] [lindex $sizes [expr {$index + 1}]]
+            dict set slew_bound $name 1
+            incr resized
+            incr actions
+            continue
+        }
         if {abs($offset) <= $tolerance} {
             continue
         }
-        set index [lsearch $sizes [[$driver getMaster] getName]]
         if {$offset > 0 && $is_macro} {
             set macro_index [lsearch $macro_sizes [[$driver getMaster] getName]]
             if {$macro_index >= 0 && $macro_index < [llength $macro_sizes] - 1} {
@@ -298,7 +311,8 @@ for {set round 0} {$round < 10} {incr round} {
                 incr resized
                 incr actions
             }
-        } elseif {$offset < 0 && $index > 0 && ($offset > -20.0 || [dict exists $delayed_leaves $name])} {
+        } elseif {$offset < 0 && $index > 0 && ![dict exists $slew_bound $name] &&
+                ($offset > -20.0 || [dict exists $delayed_leaves $name])} {
             set steps [expr {int(ceil(-$offset / 5.0))}]
             replace_cell [$driver getName] [lindex $sizes [expr {max($index - $steps, 0)}]]
             incr resized
@@ -308,7 +322,7 @@ for {set round 0} {$round < 10} {incr round} {
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_delay_$delay_buffers]
             $buffer setLocation {*}[$driver getLocation]
             $buffer setPlacementStatus PLACED
-            set delayed [odb::dbNet_create $block clock_delay_$delay_buffers]
+            set delayed [odb::dbNet_create $block clock_delayed_$delay_buffers]
             $delayed setSigType CLOCK
             set input [$driver findITerm A]
             if {$input ne "NULL"} {
@@ -325,7 +339,7 @@ for {set round 0} {$round < 10} {incr round} {
                     }
                 }
                 [$buffer findITerm A] connect $leaf
-                set name clock_delay_$delay_buffers
+                set name clock_delayed_$delay_buffers
             }
             [$buffer findITerm Y] connect $delayed
             dict set delayed_leaves $name 1

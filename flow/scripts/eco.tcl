@@ -64,7 +64,7 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     }
     if {$worst_hold < 0} {
         unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-        repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+        repair_timing -hold -hold_margin 8 -max_buffer_percent 5
     }
 
     # legalize only new and resized cells
@@ -112,19 +112,15 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
     puts "eco: $markers violations left by the router"
-    estimate_parasitics -global_routing
-    set after [timing_summary "after the ECO, estimated from the global routes"]
 } else {
     puts "eco: no violation at either corner, nothing to repair"
-    set after $before
 }
 
 # write the summary
+# Timing after the ECO is read from the final stage's extraction, since every wire here is new.
 set handle [open $out/eco.rpt w]
-foreach label {before after} figures [list $before $after] {
-    foreach name {ss_setup ss_hold ff_setup ff_hold} value $figures {
-        puts $handle [format "%s_%s_wns_ps %.1f" $label $name $value]
-    }
+foreach name {ss_setup ss_hold ff_setup ff_hold} value $before {
+    puts $handle [format "routed_%s_wns_ps %.1f" $name $value]
 }
 puts $handle "changed_cells $changed"
 puts $handle "router_violations $markers"

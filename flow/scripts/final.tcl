@@ -20,6 +20,14 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# check that no net shares its name with a cell
+# A netlist reader refuses a net and a cell of one name, so sign-off could not read the netlist.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        error "final: net [$net getName] has the name of a cell"
+    }
+}
+
 # write the views
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $out/$top.odb
@@ -50,3 +58,6 @@ puts $handle "instances $cells"
 puts $handle "fill_cells $fill"
 close $handle
 puts "final: $cells cells and $fill fill cells"
+
+# draw the routed layout
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/final.png

@@ -71,7 +71,7 @@ repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
@@ -130,6 +130,8 @@ close $summary
 save_checkpoint grt
 
 # draw the congestion
-save_image -width 1000 -display_option {{Heat Maps/Routing Congestion} true} -display_option {Nets/Signal false} \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Clock false} \
-    $out/congestion.png
+# The heat map is filled only inside a GUI session, so the picture is saved from one.
+gui::show "gui::set_display_controls {*} visible false; gui::set_display_controls {Instances/*} visible true; \
+    gui::set_display_controls {Instances/Physical/*} visible false; \
+    gui::set_display_controls {Heat Maps/Routing Congestion} visible true; \
+    save_image -width 900 $out/congestion.png; exit" false
