@@ -9,7 +9,7 @@ PLACED_DB := build/flow/place/place.odb
 JOBS ?= 8
 
 .PHONY: all test ci function early check-place check-rules check-scan selftest model signoff own-checks \
-  own-scan own-clocks own-rules own-floorplan own-vt own-xprop
+  own-scan own-clocks own-clocks-test own-rules own-floorplan own-vt own-xprop
 
 all: flow-place
 
@@ -24,7 +24,7 @@ ci: flow-place function selftest early check-place check-rules check-scan
 
 # judge the RTL and the testbench
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # judge constraints and taps on the placed database
 early: $(PLACED_DB)
@@ -67,7 +67,7 @@ signoff: flow-final
 
 own-checks: flow-final
 	@mkdir -p $(OWN_CHECKS); status=0; \
-	for check in scan clocks rules floorplan vt xprop; do \
+	for check in scan clocks clocks-test rules floorplan vt xprop; do \
 	  echo "own-checks: running $$check"; \
 	  if $(MAKE) --no-print-directory own-$$check > $(OWN_CHECKS)/$$check.log 2>&1; then \
 	    echo "own-checks: $$check passed"; \
@@ -82,6 +82,9 @@ own-scan:
 own-clocks:
 	bash scripts/check_clocks.sh $(FINAL)/$(FLOW_TOP).odb --spef ss=$(FINAL)/$(FLOW_TOP).spef \
 	  --spef ff=$(FINAL)/$(FLOW_TOP).spef --out build/checks/clocks_final
+
+own-clocks-test:
+	bash scripts/test_check_clocks.sh $(FINAL)/$(FLOW_TOP).odb $(PLACED_DB)
 
 own-rules:
 	openroad -exit -no_init -python scripts/check_rules.py build/flow/pdn/pdn.odb --rules build/flow/rules/rules.json

@@ -1,9 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at ``LANES`` = 4. Timing is setup at SS (0.63 V, 100 C) in mode
-func with 5% OCV, 25 ps setup uncertainty, scan flops swapped in and ideal clocks, from the placement stage's own
-report. Hold is at SS with ideal clocks. No run has been routed yet, so overflow and DRC counts do not exist.
+Each row is one run of the flow on the full design at ``LANES`` = 4. For P1 to P4, timing is setup at SS (0.63 V,
+100 C) in mode func with 5% OCV, 25 ps setup uncertainty, scan flops swapped in and ideal clocks, from the placement
+stage's own report, and hold is at SS with ideal clocks. From R1 on, the figures are from ``signoff run`` on the routed
+database with extracted parasitics: setup is the worst slack of every mode and corner, hold the worst of every mode and
+corner, DRC the markers outside the classes that stock blocks also break, and the cells and utilization those of the
+placement check (cells without fill and taps, utilization with taps and macros).
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +66,28 @@ report. Hold is at SS with ideal clocks. No run has been routed yet, so overflow
      - 46,420
      - 56.5%
      - :doc:`p1-p4-adder-timing`
+   * - R1
+     - clock tree, global and detailed routing, fill and GDS; no ECO
+     - GDS
+     - +3.4
+     - 0.0
+     - -19.4
+     - 0
+     - 0
+     - 50,698
+     - 61.4%
+     - :doc:`r1-r2-first-route`
+   * - R2
+     - balanced clock leaves, repair at global route, ECO
+     - GDS
+     - +11.2
+     - 0.0
+     - -4.4
+     - 0
+     - 0
+     - 52,700
+     - 61.8%
+     - :doc:`r1-r2-first-route`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 
