@@ -84,7 +84,7 @@ own-clocks:
 	  --spef ff=$(FINAL)/$(FLOW_TOP).spef --out build/checks/clocks_final
 
 own-clocks-test:
-	bash scripts/test_check_clocks.sh $(FINAL)/$(FLOW_TOP).odb $(PLACED_DB)
+	bash scripts/test_check_clocks.sh $(FINAL)/$(FLOW_TOP).odb $(PLACED_DB) $(FINAL)/$(FLOW_TOP).spef
 
 own-rules:
 	openroad -exit -no_init -python scripts/check_rules.py build/flow/pdn/pdn.odb --rules build/flow/rules/rules.json

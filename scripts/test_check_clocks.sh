@@ -6,6 +6,13 @@ cd "$(dirname "$0")/.."
 
 good=${1:-build/flow2/cts/cts.odb}
 placed=${2:-build/flow/place/place.odb}
+spef=${3:-}
+
+# A routed database is measured on its extracted wires, and the late leaf copy reads the same file.
+spef_args=()
+if [ -n "$spef" ]; then
+    spef_args=(--spef ss="$spef" --spef ff="$spef")
+fi
 work=build/checks/clocks
 mkdir -p $work
 passed=0
@@ -28,7 +35,7 @@ count() {
 
 # the good database must pass at every corner and mode
 echo "test_check_clocks: checking $good"
-scripts/check_clocks.sh "$good" --out $work/good > $work/good.out 2>&1
+scripts/check_clocks.sh "$good" "${spef_args[@]}" --out $work/good > $work/good.out 2>&1
 status=$?
 grep -E "(skew|offset|insertion against) .* (PASS|FAIL)$|ERROR" $work/good.out
 if [ $status -eq 0 ] && [ "$(count ' FAIL$|ERROR' $work/good.out)" -eq 0 ] \
@@ -48,7 +55,7 @@ if CLOCKS_GOOD="$good" CLOCKS_BAD=$bad openroad -no_init -exit tests/cases/clock
 
     # The host skew and port register offset must fail at every corner and mode, with the delayed flops named, and
     # the insertion balance and everything measured must be unaffected.
-    scripts/check_clocks.sh $bad --out $work/clocks_late_leaf > $work/clocks_late_leaf.out 2>&1
+    scripts/check_clocks.sh $bad "${spef_args[@]}" --out $work/clocks_late_leaf > $work/clocks_late_leaf.out 2>&1
     status=$?
     grep -E "host_clk (skew|port register offset|insertion against) .* (PASS|FAIL)$|ERROR" $work/clocks_late_leaf.out
     sessions=$(count "^check_clocks: starting " $work/clocks_late_leaf.out)
