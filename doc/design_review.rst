@@ -147,8 +147,11 @@ The four-state Icarus run (``scripts/check_xprop.sh``) passes, after it found ``
 before the first answer and the RTL was changed to reset them. For DR-7, a synthesis-only timing run of one lane gave
 372 to 415 ps a stage at SS, and placed setup at SS is +112 ps (run P4 in ``runs/``). For DR-9 and DR-15, the rule
 check (``scripts/check_rules.py``) counts zero on the databases after the power grid and after placement, and fails on
-its wide-landing and reserved-stack cases. For DR-10, the floorplan check passes on the placed database. Not run yet:
-the clock skew script of DR-8, which needs the clock tree, and the rule check on a routed database.
+its wide-landing and reserved-stack cases. For DR-10, the floorplan check passes on the placed database and on the
+routed one. On the routed database of run R3, the clock skew script of DR-8 passes at SS and FF in both modes, with
+port registers at most 23.2 ps from their domain's mean, and the clocks check of ``signoff run`` passes its port
+register items. The rule check on that database counts 0 for rules 2 and 3 (DR-9), but rule 1 fails with 11,382
+pieces of trunk wiring below M6 beside the tree's buffers, which stays open.
 
 Second reading of the plan
 --------------------------

@@ -88,6 +88,17 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - 52,700
      - 61.8%
      - :doc:`r1-r2-first-route`
+   * - R3
+     - buffered ports, slew bound on the leaves, hold margins 10 and 8 ps; the whole sign-off run
+     - GDS, sign-off
+     - +16.5
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 54,820
+     - 62.3%
+     - :doc:`r3-signoff`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 
@@ -108,7 +119,17 @@ Cell counts at the first synthesis of the final RTL (``make synth-count``, same 
      - 7.0%
 
 ``runs/place.png`` is the placed layout of P4, written by ``flow/scripts/place.tcl`` with the supply nets hidden
-and reduced to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 32``.
+and reduced to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 32``. ``runs/final.png`` is the
+routed layout of R3, written by ``flow/scripts/final.tcl``, and ``runs/congestion.png`` the global router's heat map
+of R3, written by ``flow/scripts/grt.tcl``, both reduced in the same way.
 
 ``make ci`` on a clean checkout at commit 8dfa359, with an empty HOME, took 18.5 minutes on 8 threads and
-reproduced P4's figures exactly (WNS +112.0 ps, TNS 0, 46,420 placed cells, 56.5% with taps).
+reproduced P4's figures exactly (WNS +112.0 ps, TNS 0, 46,420 placed cells, 56.5% with taps). At commit 28209ed,
+with scan stitching, the scan shift self-test and coverage added, it took 14.8 minutes and passed.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit 2a36e43, the last change to ``rtl/``. R1 to R3 called for no RTL change: every
+miss was in the flow, the constraints or the sign-off configuration. Later RTL changes need a reason from a report, a
+review or a failing test.
