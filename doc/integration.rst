@@ -52,6 +52,12 @@ are aligned at the pins within the chip's skew budget. Inside the block the host
 within 30 ps. The block does not need a particular phase of the divider at reset, because it finds the phase from its
 own host-domain register.
 
+Both clock pins are on M7 at the centre of the north edge, so that your clock trunk on M6 and M7 reaches them without
+leaving those layers. ``core_clk`` stands on the M7 track with ``k mod 4 = 2`` nearest 0.75 um west of the edge's
+centre and ``host_clk`` on the one nearest 0.75 um east of it, each 0.032 um wide and 0.2 um long at the edge. Those
+tracks are two tracks from the reserved tracks on either side, so your trunk reaches each pin on its own track without
+touching a reserved one. The pins' exact positions are in the block's LEF abstract. The resets stay on M5 beside them.
+
 In scan shift both clocks run at 10 ns (100 MHz) and ``scan_en`` is high. In functional operation ``scan_en`` must be
 held low.
 

@@ -355,6 +355,33 @@ The skew target of 80 ps covers a whole domain, macro clock pins included. The t
 
 Flops and clock buffers are LVT. SLVT is used for at most 32% of the cells.
 
+Leaf span
+^^^^^^^^^
+
+The clock-pin slew limit is 60 ps at the typical corner, and the tree aims at 55 ps so that routing leaves margin. A
+leaf is a buffer and the flops it drives, routed on M2 to M5. The slew at its farthest clock pin is about
+
+.. math::
+
+   S \approx \sqrt{S_d^2 + (2.2\,\tau_w)^2}, \qquad \tau_w = \frac{r c L^2}{2} + r L C_e
+
+where :math:`S_d` is the buffer's output slew into the leaf's whole load, :math:`L` the wire length from the buffer to
+that pin, :math:`r` and :math:`c` the wire's resistance and capacitance per micron, and :math:`C_e` the pins near the
+far end. The platform's figures for M2 and M3 average :math:`r` = 41 ohm/um and :math:`c` = 0.17 fF/um, and a flop's
+clock pin is 0.46 fF at SS, so :math:`rc` = 0.0070 ps/um\ :sup:`2` and, with three pins at the far end, :math:`C_e`
+= 1.4 fF.
+
+- In run R3 the one leaf over the limit spanned 48 by 34 um with 7 flops. With the buffer placed inside it, the path to
+  its far flop is about 70 um, so :math:`\tau_w` = 17 + 4 = 21 ps and the wire alone adds about 46 ps of slew, which no
+  buffer size removes: on a BUFx24 the leaf read 71.4 ps at TT.
+- A leaf of at most 20 um across has a path of at most about 30 um (half its perimeter less the part the buffer saves),
+  so :math:`\tau_w` = 3.1 + 1.7 = 4.8 ps and the wire adds about 11 ps. The buffer then has 54 ps of the 55 ps aim
+  to itself, which a BUFx12 into 20 flops and their wire (about 21 fF, 30 ps at SS) meets with room for the smaller
+  sizes of the leaf balancing.
+
+The clock tree stage therefore clusters leaves at most 20 um across, and the leaf balancing reads leaf slew with the
+wire of M3, not the trunk's M6, so that it does not shrink a leaf buffer below what its wire needs.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -508,10 +535,15 @@ Pin placement
      - M5
      - 516
      - ``axi_rdata[64e+63:64e]`` and ``axi_rdata[64e+319:64e+256]`` above lane ``e``
-   * - Clocks and resets
+   * - Clocks (``core_clk``, ``host_clk``)
+     - north
+     - M7
+     - 2
+     - Centre of the edge, each on an M7 track with ``k mod 4 = 2``
+   * - Resets (``core_rst_n``, ``host_rst_n``)
      - north
      - M5
-     - 4
+     - 2
      - Centre of the edge
    * - Scan (``scan_*``)
      - south
@@ -519,7 +551,12 @@ Pin placement
      - 33
      - Clear of the staging row and the header macro
 
-No pin is on M6 or M7.
+Only the two clock pins are on M7, and no pin is on M6. The chip's clock trunk runs on M6 and M7, so a clock pin on
+M5 would make it leave those layers to reach the block's root. Each clock pin is 0.032 um wide (the layer's minimum
+width) and 0.2 um long, and stands on the M7 track with ``k mod 4 = 2`` nearest 0.75 um west (``core_clk``) or east
+(``host_clk``) of the edge's centre. That track is 0.128 um from the reserved tracks on either side, which leaves
+0.096 um between the pin and a reserved wire of minimum width against the 0.032 um that the kit asks, and it is
+never a track of the power grid's stack landings (``k mod 4 = 1``).
 
 Manufacturability rules
 -----------------------

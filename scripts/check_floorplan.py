@@ -33,6 +33,12 @@ STAGING_PAIRS = FACING_PAIRS[:2]
 ROTATED = {"R90", "R270", "MXR90", "MYR90"}
 CENTRE_PINS = {"core_clk", "host_clk", "core_rst_n", "host_rst_n"}
 EDGE_LAYER = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
+# The clock pins are on M7, on tracks that are not reserved, so that the chip's M6/M7 clock trunk reaches the root
+# without leaving the trunk layers. Reserved tracks are k mod 4 = 0 at 0.016 + 0.064k um from the die origin.
+CLOCK_PINS = {"core_clk": "M7", "host_clk": "M7"}
+TRACK_OFFSET_UM = 0.016
+TRACK_PITCH_UM = 0.064
+RESERVED_PERIOD = 4
 TOP_SIGNAL_LAYER = "M7"
 
 FLOP = re.compile(r"^(ASYNC_)?DFF|^SDF")
@@ -285,6 +291,8 @@ def check_pins(block):
     wrong_layer = []
     off_centre = []
     unplaced = []
+    clock_pins = []
+    clock_off_track = []
     count = 0
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -310,8 +318,16 @@ def check_pins(block):
             layer = box.getTechLayer().getName()
             if edge != side:
                 wrong_side.append(f"{name} on {edge}")
-            elif layer != EDGE_LAYER[edge]:
+            elif layer != CLOCK_PINS.get(name, EDGE_LAYER[edge]):
                 wrong_layer.append(f"{name} on {layer}")
+            if name in CLOCK_PINS:
+                centre = microns(block, (box.xMin() + box.xMax()) / 2 - die.xMin())
+                track = (centre - TRACK_OFFSET_UM) / TRACK_PITCH_UM
+                clock_pins.append(f"{name} on {layer} at x {centre:.3f} um, track {track:.2f}")
+                if abs(track - round(track)) > 1e-3:
+                    clock_off_track.append(f"{name} at x {centre:.3f} um is off the M7 track grid")
+                elif round(track) % RESERVED_PERIOD == 0:
+                    clock_off_track.append(f"{name} at x {centre:.3f} um is on reserved track {round(track)}")
             if name in CENTRE_PINS:
                 centre = (box.xMin() + box.xMax()) / 2
                 if not die.xMin() + third <= centre <= die.xMax() - third:
@@ -321,7 +337,10 @@ def check_pins(block):
            f"{len(wrong_side)} ports off their edge (rx west, tx east, axi and clocks north, scan south) "
            f"{', '.join(wrong_side[:5])}".rstrip())
     report("pin layers", not wrong_layer,
-           f"{len(wrong_layer)} ports off M4 (west, east) or M5 (north, south) {', '.join(wrong_layer[:5])}".rstrip())
+           f"{len(wrong_layer)} ports off M4 (west, east), M5 (north, south) or M7 (clocks) "
+           f"{', '.join(wrong_layer[:5])}".rstrip())
+    report("clock pin tracks", len(clock_pins) == len(CLOCK_PINS) and not clock_off_track,
+           f"{'; '.join(clock_off_track or clock_pins)}")
     report("clock and reset pins", not off_centre,
            f"{len(off_centre)} of {len(CENTRE_PINS)} outside the centre third of the north edge "
            f"{', '.join(off_centre)}".rstrip())

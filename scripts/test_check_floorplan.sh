@@ -22,7 +22,7 @@ openroad -exit -no_init -python tests/cases/make_bad_floorplan.py "$placed" $wor
 # the checks under test must pass on the placed database
 echo "test: checking $placed"
 check "$placed" "$@" >$work/placed.log || true
-for name in "macro rotation" "pin sides"; do
+for name in "macro rotation" "pin sides" "pin layers" "clock pin tracks"; do
     if ! grep -q "^$name: .* PASS$" $work/placed.log; then
         echo "test: '$name' does not pass on $placed, so the bad copies prove nothing FAIL"
         exit 1
@@ -31,7 +31,8 @@ done
 
 # each bad copy must fail on its own fault
 status=0
-for case in "rotated_macro:macro rotation" "moved_pin:pin sides"; do
+for case in "rotated_macro:macro rotation" "moved_pin:pin sides" "clock_on_m5:pin layers" \
+        "clock_on_reserved:clock pin tracks"; do
     copy=${case%%:*}
     name=${case#*:}
     echo "test: checking $work/$copy.odb, expecting '$name' to fail"

@@ -63,3 +63,8 @@ output_ns = [0.0, 0.90]
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 281.6
+
+# outline at the starting utilization of 56%, 1.25:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 26200

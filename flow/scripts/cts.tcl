@@ -86,8 +86,13 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
 
 # build the tree from LVT buffers
+# No dummy loads: the builder hangs an inverter with a floating output on a leaf to even its load, and such a leaf,
+# which clocks only flops, then reads as a trunk net with a buffer below it (95% of run R3's rule 1 pieces). The leaf
+# balancing below evens the leaves instead.
+# Each leaf spans at most 20 um, the bound that the specification derives from the leaf wire's resistance and
+# capacitance (Clock tree, Leaf span): run R3's one slew miss was a 48 by 34 um leaf of 7 flops.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -apply_ndr none
+    -sink_clustering_enable -sink_clustering_max_diameter 20 -balance_levels -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # give each SRAM a leaf buffer of its own
@@ -170,7 +175,29 @@ proc clock_arrival {pin} {
 
 # Measure the clock nets that drive flops or SRAMs only. Return a dict of net name to
 # {clock mean driver is_macro slew}, with each clock's mean over all its flops under the clock's name.
+# Slew is read with the wire of the leaf layers (M3), since leaves route on M2 to M5 at 36 to 46 ohm/um, and arrival
+# with the trunk's M6 wire, which the insertion delay follows.
 proc measure_leaves {} {
+    set_wire_rc -clock -layer M3
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set slews [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {$pin ne ""} {
+                    set slew [expr {max($slew, [get_property $pin slew_max])}]
+                }
+            }
+        }
+        dict set slews [$net getName] $slew
+    }
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
     sta::find_timing_cmd 1
     set leaves [dict create]
@@ -210,7 +237,7 @@ proc measure_leaves {} {
                 set is_macro 1
             } else {
                 dict lappend sums $clock $time
-                set slew [expr {max($slew, [get_property $pin slew_max])}]
+                set slew [dict get $slews [$net getName]]
             }
         }
         if {[llength $times] && $driver ne "" && $pure} {
@@ -282,10 +309,19 @@ set tolerance 6.0
 set delay_buffers 0
 set resized 0
 set delayed_leaves [dict create]
-for {set round 0} {$round < 10} {incr round} {
+# The balancing ends when a round changes nothing: every leaf is then within the tolerance, late (left to the mean),
+# at the slew bound, or at the end of its size list. The round cap only stops a loop that keeps changing; the worst
+# early and late leaves and the rounds taken go to the report.
+set max_rounds 30
+set leaf_rounds 0
+for {set round 0} {$round < $max_rounds} {incr round} {
     set leaves [measure_leaves]
     set worst 0.0
+    set worst_early 0.0
+    set worst_late 0.0
+    set worst_slew 0.0
     set actions 0
+    incr leaf_rounds
     dict for {name entry} $leaves {
         if {[llength $entry] != 5} {
             continue
@@ -293,6 +329,12 @@ for {set round 0} {$round < 10} {incr round} {
         lassign $entry clock mean driver is_macro slew
         set offset [expr {$mean - [dict get $leaves $clock]}]
         set worst [expr {max($worst, abs($offset))}]
+        if {$offset < 0} {
+            set worst_early [expr {max($worst_early, -$offset)}]
+        } else {
+            set worst_late [expr {max($worst_late, $offset)}]
+        }
+        set worst_slew [expr {max($worst_slew, $slew)}]
         set index [lsearch $sizes [[$driver getMaster] getName]]
         if {!$is_macro && $slew > $slew_limit && $index >= 0 && $index < [llength $sizes] - 1} {
             replace_cell [$driver getName] [lindex $sizes [expr {$index + 1}]]
@@ -347,11 +389,15 @@ for {set round 0} {$round < 10} {incr round} {
             incr actions
         }
     }
-    puts [format "cts: leaf round %d, core_clk mean %.1f ps, worst leaf %.1f ps from its mean, %d changes" $round \
-        [dict get $leaves core_clk] $worst $actions]
+    puts [format "cts: leaf round %d, core_clk mean %.1f ps, worst leaf %.1f ps early and %.1f ps late, worst leaf\
+ slew %.1f ps at SS, %d changes" $round [dict get $leaves core_clk] $worst_early $worst_late $worst_slew $actions]
     if {$actions == 0} {
         break
     }
+}
+set leaf_converged [expr {$actions == 0}]
+if {!$leaf_converged} {
+    puts "cts: WARNING leaf balancing still changing after $max_rounds rounds"
 }
 puts "cts: $resized leaf buffers resized, $delay_buffers delay buffers at early leaves"
 
@@ -453,6 +499,11 @@ foreach clock {core_clk host_clk} {
     }
 }
 puts $summary "root_delay_buffers $root_buffers"
+puts $summary "leaf_rounds $leaf_rounds"
+puts $summary "leaf_converged $leaf_converged"
+puts $summary [format "leaf_worst_early_ps %.1f" $worst_early]
+puts $summary [format "leaf_worst_late_ps %.1f" $worst_late]
+puts $summary [format "leaf_worst_slew_ss_ps %.1f" $worst_slew]
 puts $summary "trunk_nets $trunks"
 puts $summary "mixed_leaf_nets $mixed"
 close $summary

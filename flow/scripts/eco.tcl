@@ -98,32 +98,98 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     puts "eco: $changed cells added, moved or resized"
     global_route -end_incremental
 
-    # route every net again from its guides
-    # Rerouting only the touched nets stopped twice, once on port nets that the router could not reconnect (DRT-0206)
-    # and once on an untouched flop pin that lost its access point next to a new buffer (DRT-1231). A full detailed
-    # route from the updated guides avoids both.
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    # reroute the touched nets
+    # Only nets with a pin on a new, moved or resized cell lose their wires. The router can still stop on an untouched
+    # net next to a new cell: DRT-1231 when a flop pin lost its access point beside a new buffer, DRT-0206 when a port
+    # net cannot be reconnected to its old wire. Those nets named in the messages lose their wires too, and the route
+    # runs again. The trunk nets keep their wires unless a pin of theirs moved, so that the trunk routing of the
+    # detailed-route stage stands.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq \
+                [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-    detailed_route -output_drc $out/eco_violations.rpt -or_seed 1 -verbose 1
+    set rerouted 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco: [dict size $touched] touched nets, $rerouted wires removed"
+    set attempt 0
+    while 1 {
+        incr attempt
+        set log $out/eco_route_$attempt.log
+        set failed [catch {tee -file $log {detailed_route -output_drc $out/eco_violations.rpt \
+            -or_seed 1 -verbose 1}} error]
+        if {!$failed} {
+            break
+        }
+        # DRT-1231 names a pin (instance/terminal or PIN/port); the connectivity check ahead of DRT-0206 names nets.
+        set handle [open $log]
+        set messages [read $handle]
+        close $handle
+        set blamed {}
+        foreach line [split $messages \n] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                if {[string match PIN/* $pin]} {
+                    set bterm [$block findBTerm [string range $pin 4 end]]
+                    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                        lappend blamed [[$bterm getNet] getName]
+                    }
+                } else {
+                    set split [string last / $pin]
+                    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+                    if {$inst ne "NULL"} {
+                        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+                        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                            lappend blamed [[$iterm getNet] getName]
+                        }
+                    }
+                }
+            } elseif {[regexp {DRT-\d+\].*\m[Nn]et (\S+)} $line -> name]} {
+                lappend blamed [string trimright $name ".,:"]
+            }
+        }
+        if {$attempt >= 4 || ![llength $blamed]} {
+            error "eco: detailed route failed on attempt $attempt: $error"
+        }
+        foreach name [lsort -unique $blamed] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+        puts "eco: attempt $attempt stopped on [llength [lsort -unique $blamed]] nets; their wires removed, routing again"
+    }
     set handle [open $out/eco_violations.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
-    puts "eco: $markers violations left by the router"
+    puts "eco: $markers violations left by the router after $attempt attempts, $rerouted nets rerouted"
 } else {
     puts "eco: no violation at either corner, nothing to repair"
 }
 
 # write the summary
-# Timing after the ECO is read from the final stage's extraction, since every wire here is new.
+# Timing after the ECO is read from the final stage's extraction, since the touched nets' wires are new.
 set handle [open $out/eco.rpt w]
 foreach name {ss_setup ss_hold ff_setup ff_hold} value $before {
     puts $handle [format "routed_%s_wns_ps %.1f" $name $value]
 }
 puts $handle "changed_cells $changed"
 puts $handle "router_violations $markers"
+puts $handle "rerouted_nets [expr {[info exists rerouted] ? $rerouted : 0}]"
 close $handle
 
 save_checkpoint eco

@@ -170,7 +170,19 @@ proc bus {name high low} {
 # clocks and resets at the north centre
 set centre [expr {$die_width / 2.0}]
 set clock_keepout [list [expr {$centre - 1.5}] [expr {$centre + 1.5}]]
-place_pin_group {core_rst_n core_clk host_clk host_rst_n} M5 north {*}$clock_keepout
+place_pin_group {core_rst_n host_rst_n} M5 north {*}$clock_keepout
+
+# The clock pins are on M7, so that the chip's clock trunk on M6 and M7 reaches the roots without leaving those
+# layers. Each stands on the M7 track with k mod 4 = 2 nearest its place, which is 0.128 um from the reserved tracks
+# on either side (k = 4m, at 0.016 + 0.256m um from the die origin), and clear of the stack landings (k mod 4 = 1).
+# A pin is the layer's minimum width (0.032 um) and 0.2 um long, so that it meets the minimum area.
+foreach {name offset} {core_clk -0.75 host_clk 0.75} {
+    set k [expr {4 * round(($centre + $offset - 0.016 - 0.128) / 0.256) + 2}]
+    set x [expr {0.016 + 0.064 * $k}]
+    place_pin -pin_name $name -layer M7 -location [list $x [expr {$die_height - 0.1}]] -pin_size {0.032 0.2} \
+        -force_to_die_boundary
+    puts [format "floorplan: %s on M7 track %d at x %.3f um" $name $k $x]
+}
 
 # AXI read address and response controls just east of the context column
 set ar_pins [concat [bus axi_araddr 47 0] [bus axi_arlen 7 0] [bus axi_arsize 2 0] [bus axi_arburst 1 0] \

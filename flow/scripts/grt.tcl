@@ -84,8 +84,11 @@ if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $message
 }
 puts $summary "repaired_overflow $total_overflow"
 puts "grt: total overflow $total_overflow after repair"
+# Detailed routing starts only with no overflow, so the flow stops here when repair leaves any.
 if {$total_overflow > 0} {
-    puts "grt: WARNING overflow remains after repair"
+    close $summary
+    save_checkpoint grt_overflow
+    error "grt: overflow $total_overflow remains after repair; see $out/congestion_incremental.rpt"
 }
 
 # count trunk guides that run below M6

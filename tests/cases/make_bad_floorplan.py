@@ -45,3 +45,35 @@ bpin.setPlacementStatus("PLACED")
 target = os.path.join(folder, "moved_pin.odb")
 odb.write_db(db, target)
 print(f"bad floorplan: rx_valid moved to the east edge in {target}", flush=True)
+
+# put core_clk back on M5, where the chip's trunk would have to leave M6 and M7 to reach it
+db, block = load()
+bterm = block.findBTerm("core_clk")
+box = bterm.getBPins()[0].getBoxes()[0]
+layer = block.getDataBase().getTech().findLayer("M5")
+for bpin in list(bterm.getBPins()):
+    odb.dbBPin.destroy(bpin)
+bpin = odb.dbBPin.create(bterm)
+odb.dbBox.create(bpin, layer, box.xMin(), box.yMin(), box.xMin() + 24, box.yMax())
+bpin.setPlacementStatus("PLACED")
+target = os.path.join(folder, "clock_on_m5.odb")
+odb.write_db(db, target)
+print(f"bad floorplan: core_clk moved to M5 in {target}", flush=True)
+
+# move host_clk onto a reserved M7 track
+db, block = load()
+bterm = block.findBTerm("host_clk")
+box = bterm.getBPins()[0].getBoxes()[0]
+layer = box.getTechLayer()
+die = block.getDieArea()
+centre = (box.xMin() + box.xMax()) // 2 - die.xMin()
+reserved = 16 + 256 * round((centre - 16) / 256)
+half = (box.xMax() - box.xMin()) // 2
+for bpin in list(bterm.getBPins()):
+    odb.dbBPin.destroy(bpin)
+bpin = odb.dbBPin.create(bterm)
+odb.dbBox.create(bpin, layer, die.xMin() + reserved - half, box.yMin(), die.xMin() + reserved + half, box.yMax())
+bpin.setPlacementStatus("PLACED")
+target = os.path.join(folder, "clock_on_reserved.odb")
+odb.write_db(db, target)
+print(f"bad floorplan: host_clk moved onto a reserved M7 track in {target}", flush=True)
