@@ -379,7 +379,7 @@ clock pin is 0.46 fF at SS, so :math:`rc` = 0.0070 ps/um\ :sup:`2` and, with thr
   to itself, which a BUFx12 into 20 flops and their wire (about 21 fF, 30 ps at SS) meets with room for the smaller
   sizes of the leaf balancing.
 
-The clock tree stage therefore clusters leaves at most 20 um across, and the leaf balancing reads leaf slew with the
+The clock tree stage therefore clusters leaves at most 20 um across and of at most 20 flops, and the leaf balancing reads leaf slew with the
 wire of M3, not the trunk's M6, so that it does not shrink a leaf buffer below what its wire needs.
 
 Port budgets
@@ -566,7 +566,13 @@ settings, and they only tighten it. A Python check on the routed database counts
 access, padding overlaps and block shapes too close to reserved tracks. Each count must be zero.
 
 #. Clock trunks route on M6 and M7 only. A trunk is every clock net from the root to the last buffer level before the
-   leaf clusters, and nets that feed clock gates count as trunk. The flow gives these nets the layer range M6 to M7.
+   leaf clusters, and nets that feed clock gates count as trunk. Global routing gives these nets the layer range M6
+   to M7. The detailed router takes no layer range for a single net, so the trunks are detail-routed first and
+   alone, under a keep-out on M2 to M5 that leaves a window of 0.45 um around each trunk pin, and the other nets are
+   routed around them afterwards. The windows are 0.45 um so that a shape in one, which keeps the kit's spacing
+   from the keep-out's edge, lies inside the check's 0.5 um pin-access window. A window opens for every trunk pin,
+   whatever its net, so trunk buffers that stand close together still let each other's nets below M6. The tree is built without dummy loads: a load cell with nothing on its output would make a leaf
+   net, which clocks only flops, count as trunk.
 #. Cells with five or more input pins get one site of placement padding on each side. The cells are listed from the
    Liberty files, and the padding holds in every placement and legalization step. Only a filler cell may stand in a
    padding site.

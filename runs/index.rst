@@ -99,6 +99,18 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - 54,820
      - 62.3%
      - :doc:`r3-signoff`
+   * - R4
+     - trials of the rule 1 and leaf-span fixes: no dummy loads, leaves at most 20 um and 20 flops, clock pins on M7,
+       trunks routed first under a keep-out (D1, D2 through global routing; T1, T2 trunks alone); rule 1 on the trunks alone 165 pieces (T2)
+     - global routing; trunks' first detailed route
+     - +38.6 (D2 at global route, SS)
+     - 0.0
+     - +2.4 (D2 at global route, FF)
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - :doc:`r4-trunk-reading`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 

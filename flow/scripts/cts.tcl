@@ -90,9 +90,11 @@ puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
 # which clocks only flops, then reads as a trunk net with a buffer below it (95% of run R3's rule 1 pieces). The leaf
 # balancing below evens the leaves instead.
 # Each leaf spans at most 20 um, the bound that the specification derives from the leaf wire's resistance and
-# capacitance (Clock tree, Leaf span): run R3's one slew miss was a 48 by 34 um leaf of 7 flops.
+# capacitance (Clock tree, Leaf span): run R3's one slew miss was a 48 by 34 um leaf of 7 flops. The size of 20 sinks
+# is the one that the builder's own search chose for most trees in run R3; given a diameter alone, it took 30.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_max_diameter 20 -balance_levels -dont_use_dummy_load -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 -balance_levels \
+    -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # give each SRAM a leaf buffer of its own

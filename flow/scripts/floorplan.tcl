@@ -176,11 +176,20 @@ place_pin_group {core_rst_n host_rst_n} M5 north {*}$clock_keepout
 # layers. Each stands on the M7 track with k mod 4 = 2 nearest its place, which is 0.128 um from the reserved tracks
 # on either side (k = 4m, at 0.016 + 0.256m um from the die origin), and clear of the stack landings (k mod 4 = 1).
 # A pin is the layer's minimum width (0.032 um) and 0.2 um long, so that it meets the minimum area.
+# The pin is drawn directly, since place_pin snapped it one track west, onto a track with k mod 4 = 1.
 foreach {name offset} {core_clk -0.75 host_clk 0.75} {
     set k [expr {4 * round(($centre + $offset - 0.016 - 0.128) / 0.256) + 2}]
     set x [expr {0.016 + 0.064 * $k}]
-    place_pin -pin_name $name -layer M7 -location [list $x [expr {$die_height - 0.1}]] -pin_size {0.032 0.2} \
-        -force_to_die_boundary
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set x0 [ord::microns_to_dbu [expr {$x - 0.016}]]
+    set y1 [[$block getDieArea] yMax]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M7] $x0 [expr {$y1 - [ord::microns_to_dbu 0.2]}] \
+        [expr {$x0 + [ord::microns_to_dbu 0.032]}] $y1
+    $bpin setPlacementStatus PLACED
     puts [format "floorplan: %s on M7 track %d at x %.3f um" $name $k $x]
 }
 

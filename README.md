@@ -17,6 +17,12 @@ check in both modes, and the project's own checks. Its figures come from run R3 
 typical corner, which stands in `signoff/pending`, so the verdict with that row is `SIGNOFF OPEN`. Of the project's
 own checks, rule 1 fails.
 
+The flow at this commit is newer than R3's and has not yet run end to end: it moves the clock pins to M7, builds the
+tree without dummy loads and with leaves at most 20 um across, routes the clock trunks first under a keep-out below
+M6, stops on global-route overflow and reroutes only the nets that the ECO touches. Trials of these changes through
+global routing and through the trunks' first detailed route are in `runs/r4-trunk-reading.rst`. Until a whole run
+has passed with them, the table below is R3's and describes the flow of commit 222f994.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | at least 281.6 Gb/s | 281.63 Gb/s, one result beat per cycle | bench `test=workload`, R3 |
@@ -70,14 +76,23 @@ Closed:
 
 Open:
 
-- Clock-pin slew at the typical corner: 71.4 ps against 60 on 3 pins of one 48 by 34 um leaf behind lane 0's first
-  clock gate. The leaf must be split, or its far flops moved to a nearer leaf, in the clock tree stage.
-- Rule 1: the detailed router puts trunk wiring on M2 to M5 beside the pins of the tree's buffers (11,382 pieces
-  beyond the 0.5 um pin-access window), though global routing keeps the trunk guides on M6 and M7.
+- A whole `make signoff` from an empty build folder with the flow of this commit. Until then no figure below is
+  this flow's, and `signoff/pending` still holds R3's two open items.
+- Clock-pin slew at the typical corner: 71.4 ps against 60 in R3, on 3 pins of one 48 by 34 um leaf. The flow now
+  bounds each leaf to 20 um across and 20 flops (the specification, Leaf span) and reads leaf slew with the leaf
+  layers' wire; the routed slew of that tree is not yet measured.
+- Rule 1: 11,382 pieces in R3. Reading them (`runs/r4-trunk-reading.rst`) found two causes: 95% were leaf nets that
+  the tree builder's dummy loads made read as trunk, and the rest were trunks that the detailed router dipped under
+  the power grid's M6 stack landings or led off their guides near pins. The flow now builds no dummy loads and routes
+  the trunks first under a keep-out on M2 to M5 outside each trunk pin's window; whether the second routing pass and
+  the ECO keep those trunk wires is not yet known.
 - The mutant figures are just above the bars (26 of 30, 15 of 20). The survivors change only the staging phase
-  alignment, clock-gate enables, a macro clock's edge in zero-delay simulation, or logic that no output reads.
-- The clock tree's leaf balancing stops at its cap of ten rounds with the worst leaf still about 32 ps from its
-  mean on the stage's estimate; the domain targets are met on the extracted wires.
+  alignment, clock-gate enables, a macro clock's edge in zero-delay simulation, or logic that no output reads; that
+  logic is not yet named or reported.
+- The clock tree's leaf balancing now ends when a round changes nothing and reports its rounds and its worst early
+  and late leaf (trial D2: 16 rounds, 30.7 ps early and 30.8 ps late on the stage's estimate).
+- The hand-off views (GDS, LEF abstract, Liberty model, netlists, SPEF, SDC) and their `make handoff` are not
+  written yet, nor the rule-compliance note.
 
 ## Documents
 
