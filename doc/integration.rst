@@ -44,44 +44,250 @@ Timing model
 ~~~~~~~~~~~~
 
 Each model is written from the routed netlist with that corner's extraction, one corner to a session, from the
-functional constraints without their driving cell. Read it with the SDC of your chip, not with the block's.
+functional constraints without their driving cell. Read it with the SDC of your chip, not with the block's, and apply
+your chip's cell-delay derates to it as you would to any other cell.
+
+The model's setup and hold arcs at the inputs include the block's on-chip variation derates (0.95 early and 1.05 late on
+cells and nets, 0.90 and 1.10 on the SRAMs). OpenSTA's ``write_timing_model`` sets the constraints' derates aside, and
+a chip's ``-cell_delay`` derate does not reach a setup or hold arc. The hand-off therefore writes each corner's model
+twice in the same session: once as the tool makes it, and once after the block's delays have been written to an SDF,
+scaled by the derates and read back. The input checks are taken from the second model. The clock-to-output arcs and the
+clock-tree latencies come from the first, without derates, so that your derates apply to them.
+
+Checking the model
+^^^^^^^^^^^^^^^^^^
 
 The model is read back in OpenSTA against a wrapper that instantiates the block once with the block's own port
-delays, and its worst port slack is compared with flat timing of the netlist (``model_check.rpt``). The model is
-optimistic on most input paths and on hold at the outputs. The likely causes are that its check arcs carry none of
-the block's on-chip variation derate, and that it keeps one clock-to-output delay for both setup and hold. The table gives the largest difference, model
-less flat, over the port groups.
+delays, and its worst slack per port group is compared with flat timing of the netlist (``model_check.rpt``). A row
+where the model shows more than 1 ps more slack than flat timing is marked optimistic.
+
+The figures below come from run R6's database, the one that the release's views are built from. Two runs were made
+on it. ``make handoff-derate-one`` writes and checks each corner's model with the ``set_timing_derate`` lines left out
+of the constraints, so that flat timing has no derate either (``build/handoff_experiment/derate_one/model_check.rpt``).
+With derate 1.0 the model matched flat timing within 0.5 ps at every input group and corner, against up to +39.7 ps
+with the derates in the release model, so the derates were the cause at the inputs. The outputs kept their hold
+difference with derate 1.0 (+20.2 ps at ``rx_ready`` at SS, +14.3 ps at TT and +10.5 ps at FF), so that difference has
+another cause.
+
+The model holds one clock-to-output arc per output (``timing_type : rising_edge``), and the tool takes it from the late
+analysis. Flat hold timing uses the early analysis, whose delays are lower even without a derate, because the kit's
+cells have lower pin capacitances and slews in it (at SS, 483.3 ps against 502.8 ps from ``core_clk`` to ``rx_ready``).
+An early arc was tried beside the late one in the SS model, and OpenSTA timed hold through the late arc all the same,
+so the hold difference at the outputs stays.
+
+The table gives model less flat slack in ps, for the release model of run R6 and for the model that ``make handoff``
+writes now. A positive figure is optimistic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Setup, inputs
-     - Setup, outputs
-     - Hold, inputs
-     - Hold, outputs
-   * - SS
-     - up to +39.7 ps (AXI inputs)
-     - within 1.2 ps
-     - up to +21.5 ps (``host_rst_n``)
-     - up to +19.2 ps (``rx_ready``)
-   * - TT
-     - up to +28.3 ps
-     - within 0.8 ps
-     - up to +15.7 ps
-     - up to +13.6 ps
-   * - FF
-     - up to +22.0 ps
-     - within 0.6 ps
-     - up to +12.8 ps (``core_rst_n``)
-     - up to +10.0 ps
+   * - Port group
+     - Check
+     - SS, release
+     - SS, now
+     - TT, release
+     - TT, now
+     - FF, release
+     - FF, now
+   * - Receive stream inputs
+     - Setup
+     - +22.32
+     - +0.00
+     - +16.18
+     - +0.00
+     - +12.98
+     - +0.00
+   * - Receive stream inputs
+     - Hold
+     - +15.08
+     - +0.00
+     - +11.93
+     - +0.00
+     - +10.44
+     - +0.00
+   * - ``rx_ready``
+     - Setup
+     - -0.71
+     - -0.71
+     - -0.48
+     - -0.48
+     - -0.33
+     - -0.33
+   * - ``rx_ready``
+     - Hold
+     - +19.23
+     - +19.23
+     - +13.56
+     - +13.56
+     - +9.98
+     - +9.98
+   * - Transmit stream outputs
+     - Setup
+     - -0.47
+     - -0.47
+     - -0.32
+     - -0.32
+     - -0.22
+     - -0.22
+   * - Transmit stream outputs
+     - Hold
+     - +16.31
+     - +16.31
+     - +11.49
+     - +11.49
+     - +8.19
+     - +8.19
+   * - ``tx_credit``
+     - Setup
+     - +16.72
+     - +0.00
+     - +12.82
+     - +0.00
+     - +10.57
+     - +0.00
+   * - ``tx_credit``
+     - Hold
+     - +17.13
+     - +0.00
+     - +13.11
+     - +0.00
+     - +10.80
+     - +0.00
+   * - AXI inputs
+     - Setup
+     - +39.66
+     - +0.33
+     - +28.31
+     - +0.35
+     - +22.01
+     - +0.00
+   * - AXI inputs
+     - Hold
+     - +19.09
+     - +0.00
+     - +14.61
+     - +0.00
+     - +11.59
+     - +0.00
+   * - AXI outputs
+     - Setup
+     - -1.20
+     - -1.20
+     - -0.79
+     - -0.79
+     - -0.55
+     - -0.55
+   * - AXI outputs
+     - Hold
+     - +18.01
+     - +18.01
+     - +11.99
+     - +11.99
+     - +8.72
+     - +8.72
+   * - ``core_rst_n``
+     - Setup
+     - +28.84
+     - +0.00
+     - +21.80
+     - +0.00
+     - +17.84
+     - +0.00
+   * - ``core_rst_n``
+     - Hold
+     - +21.14
+     - +0.00
+     - +15.25
+     - +0.01
+     - +12.80
+     - +0.00
+   * - ``host_rst_n``
+     - Setup
+     - +23.86
+     - +0.47
+     - +17.50
+     - +0.00
+     - +13.98
+     - +0.00
+   * - ``host_rst_n``
+     - Hold
+     - +21.49
+     - +0.00
+     - +15.72
+     - +0.00
+     - +12.50
+     - +0.00
+   * - ``scan_in``
+     - Setup
+     - +22.13
+     - +0.00
+     - +13.95
+     - +0.00
+     - +11.53
+     - +0.00
+   * - ``scan_in``
+     - Hold
+     - +18.55
+     - +0.00
+     - +14.05
+     - +0.00
+     - +11.51
+     - +0.00
+   * - ``scan_out``
+     - Setup
+     - -0.48
+     - -0.48
+     - -0.34
+     - -0.34
+     - -0.25
+     - -0.25
+   * - ``scan_out``
+     - Hold
+     - +16.79
+     - +16.79
+     - +11.50
+     - +11.50
+     - +8.67
+     - +8.67
 
-These figures are from run R6's database, the one that the release's views are built from. At FF the flat hold
-slack at the block's inputs is as low as +5.9 ps (``axi_rdata`` into the host read register), which the model shows
-as +17.5 ps.
+The +0.3 to +0.5 ps left in setup at the AXI inputs and ``host_rst_n`` is within the check's tolerance, and it
+appears with derate 1.0 too, so it comes from the round trip through the SDF. When the SDF is read back, OpenSTA finds
+no arc for some of the kit's conditional delays (warning STA-0191 in ``build/handoff/work/model_*.log``), and those
+arcs keep the delay of the cell's unconditional arc.
 
-You must therefore leave that much hold margin at the block's pins in chip timing, or time the block flat from
-``grouse_crr.v`` and its SPEF, which gives the block's own figures.
+Margin at the chip
+^^^^^^^^^^^^^^^^^^
+
+Setup through the model is within 1.2 ps of flat timing, and at the outputs the model is the more pessimistic, so
+setup needs no margin of its own. Hold at the outputs is optimistic, so you must leave the following hold margin at the
+receiving end of each output group, or time the block flat from ``grouse_crr.v`` and its SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output group
+     - SS
+     - TT
+     - FF
+   * - ``rx_ready``
+     - 19.3 ps
+     - 13.6 ps
+     - 10.0 ps
+   * - Transmit stream outputs
+     - 16.4 ps
+     - 11.5 ps
+     - 8.2 ps
+   * - AXI outputs
+     - 18.1 ps
+     - 12.0 ps
+     - 8.8 ps
+   * - ``scan_out``
+     - 16.8 ps
+     - 11.5 ps
+     - 8.7 ps
+
+The input groups need no hold margin beyond your own. At FF the flat hold slack at the block's inputs is as low as
++5.9 ps (``axi_rdata`` into the host read register), and the model now shows the same.
 
 Placement
 ---------

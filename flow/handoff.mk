@@ -101,7 +101,8 @@ handoff-model-$(1): handoff-wrapper
 	  --log $$(HANDOFF_WORK)/model_$(1).log --output $$(HANDOFF_DIR)/$$(FLOW_TOP)_$(2).lib \
 	  --output $$(HANDOFF_WORK)/$(2)_flat.tsv --output $$(HANDOFF_WORK)/$(2)_model.tsv \
 	  --input $$(FLOW_DIR)/scripts/handoff_model.tcl --input $$(FLOW_DIR)/scripts/handoff_model_check.tcl \
-	  --input $$(FLOW_DIR)/scripts/handoff_ports.tcl --input $$(HANDOFF_DB) --input constraints/$$(FLOW_TOP)_func.sdc \
+	  --input $$(FLOW_DIR)/scripts/handoff_ports.tcl --input $$(FLOW_DIR)/scripts/handoff_sdf_derate.py \
+	  --input $$(FLOW_DIR)/scripts/handoff_model_merge.py --input $$(HANDOFF_DB) --input constraints/$$(FLOW_TOP)_func.sdc \
 	  --input $$(HANDOFF_PARASITICS)/$(1).spef --input $$(HANDOFF_WORK)/$$(FLOW_TOP)_wrapper.v \
 	  $$(addprefix --input ,$$(call handoff_libs,$(1))) \
 	  -- bash -c 'set -e; export HANDOFF_CORNER=$(1) HANDOFF_WORK=$$(HANDOFF_WORK) HANDOFF_DB=$$(HANDOFF_DB) \
@@ -112,6 +113,37 @@ handoff-model-$(1): handoff-wrapper
 	     sta -no_init -exit $$(FLOW_DIR)/scripts/handoff_model_check.tcl'
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(corner),$(call handoff_tag,$(corner)))))
+
+# write and check each corner's model with the derates left out of the constraints and so out of flat timing
+# The model's difference from flat timing that remains then has a cause other than the derates.
+HANDOFF_DERATE_ONE := build/handoff_experiment/derate_one
+
+define HANDOFF_DERATE_ONE_RULE
+handoff-derate-one-$(1): handoff-wrapper
+	@$$(FLOW_STAMP) run --name "handoff derate 1.0 $(1)" --stamp $$(HANDOFF_DERATE_ONE)/model_$(1).stamp \
+	  --log $$(HANDOFF_DERATE_ONE)/model_$(1).log --output $$(HANDOFF_DERATE_ONE)/$(2)_flat.tsv \
+	  --output $$(HANDOFF_DERATE_ONE)/$(2)_model.tsv \
+	  --input $$(FLOW_DIR)/scripts/handoff_model.tcl --input $$(FLOW_DIR)/scripts/handoff_model_check.tcl \
+	  --input $$(FLOW_DIR)/scripts/handoff_ports.tcl --input $$(FLOW_DIR)/scripts/handoff_sdf_derate.py \
+	  --input $$(FLOW_DIR)/scripts/handoff_model_merge.py --input $$(HANDOFF_DB) --input constraints/$$(FLOW_TOP)_func.sdc \
+	  --input $$(HANDOFF_PARASITICS)/$(1).spef --input $$(HANDOFF_WORK)/$$(FLOW_TOP)_wrapper.v \
+	  $$(addprefix --input ,$$(call handoff_libs,$(1))) \
+	  -- bash -c 'set -e; mkdir -p $$(HANDOFF_DERATE_ONE); \
+	     grep -v "^ *set_timing_derate " constraints/$$(FLOW_TOP)_func.sdc > $$(HANDOFF_DERATE_ONE)/$(2)_func.sdc; \
+	     echo "handoff derate 1.0: $$$$(grep -c "^ *set_timing_derate " constraints/$$(FLOW_TOP)_func.sdc) derate lines left out"; \
+	     export HANDOFF_CORNER=$(1) HANDOFF_WORK=$$(HANDOFF_DERATE_ONE) HANDOFF_DB=$$(HANDOFF_DB) \
+	     HANDOFF_LIBS="$$(call handoff_libs,$(1))" HANDOFF_SDC=$$(HANDOFF_DERATE_ONE)/$(2)_func.sdc \
+	     HANDOFF_SPEF=$$(HANDOFF_PARASITICS)/$(1).spef HANDOFF_LIB=$$(HANDOFF_DERATE_ONE)/$$(FLOW_TOP)_$(2).lib \
+	     HANDOFF_WRAPPER=$$(HANDOFF_WORK)/$$(FLOW_TOP)_wrapper.v; \
+	     $$(HANDOFF_OPENROAD) $$(FLOW_DIR)/scripts/handoff_model.tcl; \
+	     sta -no_init -exit $$(FLOW_DIR)/scripts/handoff_model_check.tcl'
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_DERATE_ONE_RULE,$(corner),$(call handoff_tag,$(corner)))))
+
+.PHONY: handoff-derate-one $(addprefix handoff-derate-one-,$(HANDOFF_CORNERS))
+handoff-derate-one: $(addprefix handoff-derate-one-,$(HANDOFF_CORNERS))
+	@python3 $(FLOW_DIR)/scripts/handoff_model_report.py $(HANDOFF_DERATE_ONE) $(HANDOFF_DERATE_ONE)/model_check.rpt \
+	  --corners $(HANDOFF_CORNERS)
 
 # tabulate the model's port slacks against flat timing
 handoff-model-check:

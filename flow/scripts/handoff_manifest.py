@@ -61,8 +61,10 @@ def main():
               "flow/scripts/handoff_check_abstract.py")]
     for corner in args.corners:
         tag = corner.lower()
-        views.append((f"{top}_{tag}.lib", f"timing model, mode func, {corner} cells with the {corner} extraction",
-                      "flow/scripts/handoff_model.tcl"))
+        views.append((f"{top}_{tag}.lib", f"timing model, mode func, {corner} cells with the {corner} extraction, "
+                      "input checks derated",
+                      "flow/scripts/handoff_model.tcl, flow/scripts/handoff_sdf_derate.py, "
+                      "flow/scripts/handoff_model_merge.py"))
     views.append(("model_check.rpt", "model against flat timing, port slack by group and corner",
                   "flow/scripts/handoff_model_check.tcl, flow/scripts/handoff_model_report.py"))
     views += [(f"{top}.v", "netlist without fill, decap and tap cells", "flow/scripts/handoff_netlist.tcl"),

@@ -38,9 +38,9 @@ set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 puts "handoff: $corner parasitics from $::env(HANDOFF_SPEF)"
 
-# write the model
-write_timing_model -library_name grouse_crr_$tag -cell_name grouse_crr $::env(HANDOFF_LIB)
-puts "handoff: wrote $::env(HANDOFF_LIB)"
+# write the model as the tool makes it, without the derates
+write_timing_model -library_name grouse_crr_$tag -cell_name grouse_crr $work/${tag}_underated.lib
+puts "handoff: wrote $work/${tag}_underated.lib"
 
 # time the ports on the flat netlist
 write_group_slacks $work/${tag}_flat.tsv
@@ -76,3 +76,18 @@ set handle [open $work/${tag}_wrapper.sdc w]
 puts $handle [join $wrapper "\n"]
 close $handle
 puts "handoff: restated $rewritten port delays in $work/${tag}_wrapper.sdc"
+
+# write the model again from delays with the constraints' derates applied
+# write_timing_model sets the derates aside, and the chip's derates reach the model's delay arcs but not its
+# setup and hold arcs. The input checks are therefore taken from a model written from delays derated beforehand,
+# and the clock-to-output arcs from the one without, for the chip to derate.
+write_sdf -digits 4 -no_timestamp -no_version $work/${tag}.sdf
+set derate [file join [file dirname [info script]] handoff_sdf_derate.py]
+puts [exec python3 $derate $work/${tag}.sdf $work/${tag}_derated.sdf --sdc $work/${tag}_flat.sdc]
+read_sdf $work/${tag}_derated.sdf
+write_timing_model -library_name grouse_crr_$tag -cell_name grouse_crr $work/${tag}_derated.lib
+puts "handoff: wrote $work/${tag}_derated.lib"
+
+# join the derated checks to the model
+set merge [file join [file dirname [info script]] handoff_model_merge.py]
+puts [exec python3 $merge $work/${tag}_underated.lib $work/${tag}_derated.lib $::env(HANDOFF_LIB)]
