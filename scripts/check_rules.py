@@ -252,8 +252,8 @@ def check_trunk(layout, args):
     routed = sum(1 for net in layout.block.getNets()
                  if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None)
     if routed == 0:
-        print("rule 1: the database has no signal routing at all, so there is no routed trunk to judge yet")
-        return 0, [], {"state": "no signal routing", "trunk_nets": len(trunk)}
+        print("rule 1: the database has no signal routing at all, so rule 1 is not applicable to it")
+        return None, [], {"state": "no signal routing", "trunk_nets": len(trunk)}
 
     # judge each trunk net's wiring below M6
     margin = layout.to_dbu(args.pin_access)
@@ -536,7 +536,10 @@ def main():
             print(f"rule {number}:   {line}")
         if len(findings) > args.show:
             print(f"rule {number}:   ... {len(findings) - args.show} more")
-        print(f"rule {number}: count {count} {'PASS' if count == 0 else 'FAIL'}")
+        if count is None:
+            print(f"rule {number}: not applicable")
+        else:
+            print(f"rule {number}: count {count} {'PASS' if count == 0 else 'FAIL'}")
         results.append((number, count, findings, facts))
 
     # report the verdict
@@ -548,7 +551,8 @@ def main():
         lines = [f"database {args.database}"]
         for number, count, findings, facts in results:
             detail = ", ".join(f"{key} {value}" for key, value in facts.items())
-            lines.append(f"rule {number} {titles[number]}: {count} ({detail})")
+            judged = "not applicable" if count is None else count
+            lines.append(f"rule {number} {titles[number]}: {judged} ({detail})")
             lines += [f"  {line}" for line in findings[:args.show]]
         lines.append(f"result {verdict}")
         with open(args.report, "w") as handle:

@@ -99,6 +99,19 @@ else
     record fail "base: could not build the small block (see $work/base_db.log)"
 fi
 
+# see rule 1 called not applicable, not passed, on the small block without its signal wires
+if run_openroad tests/cases/rules_unrouted.py "$work/base.odb" "$work/unrouted.odb" > "$work/unrouted_make.log"; then
+    run_openroad scripts/check_rules.py "$work/unrouted.odb" --report "$work/unrouted.rpt" > "$work/unrouted.log"
+    if grep -q "^rule 1: not applicable" "$work/unrouted.log" && ! grep -q "^rule 1: count" "$work/unrouted.log" \
+        && grep -q "^rule 1 .*: not applicable" "$work/unrouted.rpt"; then
+        record pass "unrouted: rule 1 not applicable"
+    else
+        record fail "unrouted: rule 1 not applicable (see $work/unrouted.log)"
+    fi
+else
+    record fail "unrouted: could not strip the small block (see $work/unrouted_make.log)"
+fi
+
 # repeat on each flow database given
 for database in "$@"; do
     if [ -f "$database" ]; then
