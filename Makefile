@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/grouse_crr.toml
 PLACED_DB := build/flow/place/place.odb
 JOBS ?= 8
 
-.PHONY: all test ci function early check-place check-rules check-scan selftest model signoff own-checks clock-slew \
+.PHONY: all test ci function early check-place check-rules check-scan selftest model signoff own-checks clock-slew leaf-slew \
   own-scan own-clocks own-clocks-test own-rules own-floorplan own-vt own-xprop
 
 all: flow-place
@@ -88,6 +88,13 @@ own-clocks:
 # report clock-pin slew at TT and SS with sign-off's extraction, after make signoff
 clock-slew:
 	bash scripts/report_clock_slew.sh $(FINAL)/$(FLOW_TOP).odb build/signoff/full/parasitics build/checks/clock_slew
+
+# tabulate each leaf's slew at SS, the clock tree stage's estimate against the sign-off extraction
+leaf-slew:
+	mkdir -p build/checks/leaf_slew
+	LEAF_DB=$(FINAL)/$(FLOW_TOP).odb LEAF_SPEF=build/signoff/full/parasitics/SS.spef LEAF_KIT=$(FLOW_KIT) \
+	  LEAF_SDC=$(FLOW_SDC) LEAF_REPORT=build/checks/leaf_slew/leaf_slew_ss.tsv \
+	  openroad -no_init -exit scripts/report_leaf_slew.tcl
 
 own-clocks-test:
 	bash scripts/test_check_clocks.sh $(FINAL)/$(FLOW_TOP).odb $(PLACED_DB) $(FINAL)/$(FLOW_TOP).spef

@@ -382,6 +382,22 @@ clock pin is 0.46 fF at SS, so :math:`rc` = 0.0070 ps/um\ :sup:`2` and, with thr
 The clock tree stage therefore clusters leaves at most 20 um across and of at most 20 flops, and the leaf balancing reads leaf slew with the
 wire of M3, not the trunk's M6, so that it does not shrink a leaf buffer below what its wire needs.
 
+The span bound holds only where a leaf's wire can run straight. The SRAMs block M1 to M4, so a leaf whose buffer
+lies across an SRAM from its flops is either routed over the macro on M5 and M6 or around it, while the placement
+estimate draws the wire straight across. In run R6, 39 leaves had flops across an SRAM from their buffer. Most went over it and read at or
+below their estimate, but two were routed around it on M2 to M4. The worst, 11 flops behind the match unit's write
+gate, had 64.3 um of wire over a span of 22.6 by 11.6 um and read 83.9 ps at SS against an estimate of 50.9 ps. On
+every other leaf of R6 the estimate was within 5.3 ps of the routed slew. With about 60 um from the buffer to the far
+flop, :math:`\tau_w` is about 16 ps and the wire alone adds about 35 ps, so the largest leaf buffer (BUFx16f) still
+left 57.0 ps at TT.
+
+The clock tree stage therefore keeps every leaf on one side of each SRAM. A flop that lies across an SRAM from its
+leaf buffer is moved to the nearest leaf of the same clock on its own side, and a leaf buffer whose flops all lie
+across is moved to them. The crossing is then made by the trunk net above, which runs on M6 and M7 over the SRAMs.
+The 20 um span, the 20-flop size and the balancing's 60 ps bound at SS stay as they are. After routing, the ECO
+stage reads every clock pin at TT and SS and upsizes the driver of any leaf over 55 ps at TT, which is the last
+resort for a leaf whose wire the tree stage misjudged.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -97,6 +97,146 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L
     -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# keep every leaf on one side of each SRAM
+# The tree builder places a branch buffer where its subtree's branches meet, and a branch with only a few flops becomes
+# a leaf whose buffer can sit on the far side of an SRAM from them. Run R6's worst leaf was routed 64 um around an
+# SRAM on M2 to M4 where the placement estimate drew 35 um straight across it, and read 83.9 ps at SS against an
+# estimate of 50.9 ps; no buffer size brought it under 57 ps at TT. A flop that lies across an SRAM from its leaf
+# buffer is therefore moved to the nearest leaf of the same clock on its own side, and a leaf buffer with all its flops
+# across is moved to them. The trunk nets above cross the SRAMs on M6 and M7.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Return 1 if both L-shaped paths between two points pass over an SRAM.
+proc across_sram {from to} {
+    global sram_boxes
+    lassign $from x0 y0
+    lassign $to x1 y1
+    foreach box $sram_boxes {
+        lassign $box left bottom right top
+        set blocked 0
+        foreach path [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]] {
+            lassign $path ax ay bx by cx cy
+            foreach {sx sy ex ey} [list $ax $ay $bx $by $bx $by $cx $cy] {
+                if {max($sx, $ex) > $left && min($sx, $ex) < $right && max($sy, $ey) > $bottom && min($sy, $ey) < $top} {
+                    incr blocked
+                    break
+                }
+            }
+        }
+        if {$blocked == 2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return the clock gate or port above a clock buffer's net.
+proc tree_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Return the pin center of an instance terminal.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# collect the buffered leaves with their flops
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![is_leaf $net]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend leaf_nets [list $net [tree_source $net]]
+    }
+}
+
+# move a leaf buffer whose flops all lie across an SRAM
+set moved_buffers 0
+foreach entry $leaf_nets {
+    set net [lindex $entry 0]
+    set driver [$net getFirstOutput]
+    set origin [pin_point $driver]
+    set flops {}
+    set across 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops [pin_point $iterm]
+            incr across [across_sram $origin [lindex $flops end]]
+        }
+    }
+    if {![llength $flops] || $across < [llength $flops]} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $flops {lindex $point 0}]] / [llength $flops]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $flops {lindex $point 1}]] / [llength $flops]}]
+    [$driver getInst] setLocation $x $y
+    incr moved_buffers
+}
+
+# hand each flop still across an SRAM to the nearest leaf of its clock on its own side
+set moved_across 0
+set left_across 0
+foreach entry $leaf_nets {
+    lassign $entry net source
+    set origin [pin_point [$net getFirstOutput]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set point [pin_point $iterm]
+        if {![across_sram $origin $point]} {
+            continue
+        }
+        set best ""
+        foreach other $leaf_nets {
+            lassign $other other_net other_source
+            if {$other_net eq $net || $other_source ne $source} {
+                continue
+            }
+            set feed [pin_point [$other_net getFirstOutput]]
+            if {[across_sram $feed $point]} {
+                continue
+            }
+            set distance [expr {abs([lindex $feed 0] - [lindex $point 0]) + abs([lindex $feed 1] - [lindex $point 1])}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $other_net]
+            }
+        }
+        if {$best eq ""} {
+            incr left_across
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        incr moved_across
+    }
+}
+puts "cts: $moved_buffers leaf buffers moved to their flops across an SRAM, $moved_across flops moved to a leaf on\
+    their side, $left_across flops left across an SRAM from their leaf buffer"
+
 # give each SRAM a leaf buffer of its own
 # A leaf net of the register tree ends 20 to 50 um from the SRAM clock pins, and hanging the pins on it clocked them
 # about 100 ps after the flops. Drive them instead from a buffer at the pins, fed by the net that feeds the nearest
@@ -508,6 +648,9 @@ puts $summary [format "leaf_worst_late_ps %.1f" $worst_late]
 puts $summary [format "leaf_worst_slew_ss_ps %.1f" $worst_slew]
 puts $summary "trunk_nets $trunks"
 puts $summary "mixed_leaf_nets $mixed"
+puts $summary "leaf_buffers_moved_across_sram $moved_buffers"
+puts $summary "flops_moved_across_sram $moved_across"
+puts $summary "flops_left_across_sram $left_across"
 close $summary
 
 save_checkpoint cts
