@@ -19,11 +19,20 @@ Set-up in the flow:
 - Clock pins on M7 at the north edge, so the chip's trunk reaches the block without leaving M6 and M7.
 - The tree is built without dummy loads, which would make a leaf net read as trunk.
 - Global routing gives the trunk nets the layers M6 and M7, and the tree's non-default rule double spacing there.
-- Detailed routing routes the trunks first, alone, in four groups, each under a keep-out on M2 to M5 that opens only a
-  0.45 um window around each pin of its own nets and the wires of the groups before it. The other nets are routed
-  around them afterwards, and the ECO reroutes only the nets of the cells it adds, moves or resizes.
+- Detailed routing routes the trunks first, alone, in groups. No group holds two nets whose pin windows touch, so
+  the number of groups follows the layout (eight or nine on this block). Each group is routed under a keep-out on M2
+  to M5, over a 2 um band around its global-route guides, that opens only a 0.45 um window around each pin of its own
+  nets and the wires of the groups before it. The earlier groups keep their wires and lose their guides, so that the
+  router does not route them again. The other nets are routed around the trunks afterwards, and the ECO reroutes
+  only the nets of the cells it adds, moves or resizes.
+- The ECO stage counts rule 1 on its result. Any trunk net that still has a piece is rerouted alone, under a keep-out
+  that opens its own windows and every other wire grown by 0.08 um, and the result is kept only if it has fewer
+  pieces and no router violation.
 
 How it is counted:
+
+Rule 1 is judged on the routed database alone. On a database with no signal routing, such as the power grid's, the
+check reports it as not applicable, since a count there shows nothing.
 
 Every trunk wire, via landing and patch below M6 counts unless it lies within the pin-access window of a pin of its own
 net. The window is the pin's box grown by 0.5 um. A wire counts by its length outside the windows, and a via landing by

@@ -11,15 +11,23 @@ set_thread_count $::env(FLOW_THREADS)
 # runs in an OpenROAD session of its own (flow/scripts/drt_trunk.tcl), and so does the route of the rest: the router
 # finds pin access once in a session, for the nets it routes then, and a later route in the same session stopped
 # with DRT-0218 on every net that had been set aside.
-set trunk_groups 4
 set ::env(FLOW_CHECKS) [file normalize [file join [file dirname [info script]] .. .. scripts]]
 exec openroad -exit -no_init -python [file join [file dirname [info script]] trunk_windows.py] plan \
-    $::env(FLOW_IN) $out --checks $::env(FLOW_CHECKS) --groups $trunk_groups >@ stdout 2>@ stderr
+    $::env(FLOW_IN) $out --checks $::env(FLOW_CHECKS) --groups 4 >@ stdout 2>@ stderr
+set handle [open $out/trunk_groups.txt]
+set trunk_groups [string trim [read $handle]]
+close $handle
 set routed $::env(FLOW_IN)
 for {set group 0} {$group < $trunk_groups} {incr group} {
     exec env FLOW_IN=$routed FLOW_GROUP=$group openroad -exit -no_init \
         [file join [file dirname [info script]] drt_trunk.tcl] >@ stdout 2>@ stderr
     set routed $out/drt_trunk_$group.odb
+}
+
+# stop here when only the trunks are judged
+if {[info exists ::env(FLOW_TRUNKS_ONLY)]} {
+    puts "drt: trunks routed in $trunk_groups groups, $routed"
+    exit
 }
 load_checkpoint $routed
 set block [ord::get_db_block]
@@ -28,6 +36,7 @@ foreach net [$block getNets] {
 }
 read_guides $out/guides.txt
 source $rules/clock_layers.tcl
+clear_pin_access
 
 # route the rest
 # The reserved M6 and M7 tracks are out of the grid, and the trunk nets carry their double-spacing rule.

@@ -32,8 +32,11 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # set aside every net but the trunks of this group and the groups before
-# The router refuses a special net with guides.
+# The router refuses a special net with guides, and drops the regular wires of a special net, so the groups before stay
+# regular nets. They lose their guides instead, so that the router keeps their wires and does not route them again in
+# every later group, which made each group of run R6 slower than the one before.
 set aside {}
+set held {}
 set members {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -44,6 +47,8 @@ foreach net [$block getNets] {
         if {[$net getWire] eq "NULL"} {
             error "drt: trunk net $name of group [dict get $group_of $name] has no wires"
         }
+        $net clearGuides
+        lappend held $net
         continue
     }
     if {[dict exists $group_of $name] && [dict get $group_of $name] == $group} {
@@ -65,8 +70,13 @@ while {[gets $handle line] >= 0} {
     lappend keepout [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
 }
 close $handle
-puts "drt: trunk group $group, [llength $members] nets, [llength $aside] nets set aside,\
-    [llength $keepout] keep-out rectangles on M2 to M5"
+puts "drt: trunk group $group, [llength $members] nets, [llength $held] nets of earlier groups without guides,\
+    [llength $aside] nets set aside, [llength $keepout] keep-out rectangles on M2 to M5"
+
+# drop the pin access of the session before
+# With nets set aside, the router wrote its access points back over the old ones and crashed in one trial
+# (dbITerm::setAccessPoint), so pin access is found afresh.
+clear_pin_access
 
 # route the group
 detailed_route -output_drc $out/drt_trunk_violations_$group.rpt -or_seed 1 -verbose 1

@@ -48,3 +48,43 @@ proc save_checkpoint {name} {
     write_db $out/$name.odb
     puts "stage: wrote $out/$name.odb"
 }
+
+# give the cut layers the platform's via resistance
+# The technology LEF has none, so the extractor would count every via as a short.
+proc set_via_resistance {} {
+    set handle [open $::env(FLOW_PLATFORM)/setRC.tcl]
+    set vias 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer resistance]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000.0}]
+            incr vias
+        }
+    }
+    close $handle
+    if {$vias == 0} {
+        error "extract: no via resistance found in $::env(FLOW_PLATFORM)/setRC.tcl"
+    }
+    puts "extract: $vias cut layers given the platform's via resistance"
+}
+
+# drop every instance's pin access, so that the next detailed route finds it afresh
+proc clear_pin_access {} {
+    set block [ord::get_db_block]
+    set sets 0
+    foreach inst [$block getInsts] {
+        set sets [expr {max($sets, [$inst getPinAccessIdx] + 1)}]
+        $inst setPinAccessIdx -1
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                for {set index 0} {$index < $sets} {incr index} {
+                    $mpin clearPinAccess $index
+                }
+            }
+        }
+    }
+}
