@@ -36,6 +36,7 @@ grt: cts
 drt: grt
 	@$(FLOW_STAMP) run --name drt --stamp $(FLOW2_BUILD)/drt/drt.stamp \
 	  --log $(FLOW2_BUILD)/drt/drt.log --output $(FLOW2_BUILD)/drt/drt.odb --output $(FLOW2_BUILD)/drt/drt.rpt \
+	  --output $(FLOW2_BUILD)/drt/guides.txt \
 	  --input $(FLOW_DIR)/scripts/drt.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
 	  --input $(FLOW_DIR)/scripts/drt_trunk.tcl --input $(FLOW_DIR)/scripts/trunk_windows.py --input scripts/check_rules.py \
 	  --input $(FLOW2_BUILD)/grt/grt.odb --input $(FLOW_RULES) \
@@ -47,9 +48,12 @@ eco: drt
 	  --log $(FLOW2_BUILD)/eco/eco.log --output $(FLOW2_BUILD)/eco/eco.odb --output $(FLOW2_BUILD)/eco/eco.rpt \
 	  --input $(FLOW_DIR)/scripts/eco.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
 	  --input $(FLOW2_BUILD)/drt/drt.odb --input $(FLOW_SDC) --input $(FLOW_RULES) --input $(FLOW_KIT)/lib \
-	  --input $(FLOW_DIR)/scripts/extract.tcl \
+	  --input $(FLOW_DIR)/scripts/extract.tcl --input $(FLOW_DIR)/scripts/eco_trunk.tcl \
+	  --input $(FLOW_DIR)/scripts/trunk_windows.py --input scripts/check_rules.py --input scripts/report_clock_slew.tcl \
+	  --input $(FLOW2_BUILD)/drt/guides.txt \
 	  -- bash -c 'set -e; export $(FLOW2_ENV) FLOW_OUT=$(FLOW2_BUILD)/eco FLOW_IN=$(FLOW2_BUILD)/drt/drt.odb \
-	     FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SPEF=$(FLOW2_BUILD)/eco/drt.spef; \
+	     FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SPEF=$(FLOW2_BUILD)/eco/drt.spef \
+	     FLOW_GUIDES=$(FLOW2_BUILD)/drt/guides.txt; \
 	     $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/extract.tcl; $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/eco.tcl'
 
 final: eco

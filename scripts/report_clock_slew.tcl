@@ -30,6 +30,7 @@ read_spef $spef_file
 set worst 0.0
 set worst_pin ""
 set total 0
+set listed {}
 array set over {}
 foreach bound $bounds {
     set over($bound) 0
@@ -41,6 +42,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
         set slew [get_property [get_pins $name] slew_max]
+        lappend listed [format "%s %.2f" $name $slew]
         incr total
         if {$slew > $worst} {
             set worst $slew
@@ -66,5 +68,10 @@ foreach bound $bounds {
     puts $handle "pins_over_${bound}_ps $over($bound)"
 }
 close $handle
+if {[info exists ::env(SLEW_PINS)]} {
+    set handle [open $::env(SLEW_PINS) w]
+    puts $handle [join $listed "\n"]
+    close $handle
+}
 puts [format "report_clock_slew: %s, %d clock pins, worst %.1f ps at %s, %d over 55 ps, %d over 60 ps" $corner $total \
     $worst $worst_pin $over(55.0) $over(60.0)]

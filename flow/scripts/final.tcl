@@ -38,6 +38,7 @@ puts "stage: wrote $out/$top.odb"
 
 # extract the wires for the project's own checks
 # The kit has one set of extraction rules, so the same parasitics serve every corner.
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
 write_spef $out/$top.spef
