@@ -282,9 +282,6 @@ def reroute(check_rules, layout, out, names):
     for net in layout.block.getNets():
         if net.getName() in names or net.getWire() is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        box = net.getWire().getBBox()
-        if box is None or not overlap((box.xMin(), box.yMin(), box.xMax(), box.yMax()), reach):
-            continue
         for layer, shape, kind in layout.wire_shapes(net.getWire()):
             if layer in opened and overlap(shape, reach):
                 opened[layer].append((shape[0] - spacing, shape[1] - spacing, shape[2] + spacing, shape[3] + spacing))
