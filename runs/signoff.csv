@@ -3,15 +3,15 @@ grouse_crr,bench_cycles,3524
 grouse_crr,bench_steady_end_ns,2988.9
 grouse_crr,bench_steady_start_ns,834
 grouse_crr,bench_throughput_gbps,281.63
-grouse_crr,cell_area_um2,8061.31
+grouse_crr,cell_area_um2,8059.68
 grouse_crr,core_area_um2,24807
 grouse_crr,die_area_um2,26195.5
 grouse_crr,excepted_endpoints,0
 grouse_crr,exceptions,2
-grouse_crr,hold_slack_ns,0.001948
+grouse_crr,hold_slack_ns,0.003722
 grouse_crr,period_ns,0.909
-grouse_crr,power_mw,105.245
-grouse_crr,setup_slack_ns,0.011973
+grouse_crr,power_mw,105.197
+grouse_crr,setup_slack_ns,0.018173
 grouse_crr,synth_cells,42841
 grouse_crr,timed_endpoints,48018
-grouse_crr,wire_length_um,349391
+grouse_crr,wire_length_um,347385
