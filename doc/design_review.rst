@@ -222,8 +222,8 @@ pass.
 Findings of the closure work
 ----------------------------
 
-Reading the first whole sign-off run (R3) and its flow gave four more findings on the block and its flow. Each is
-fixed in the flow, and each names the run or check that now shows it.
+Reading the whole sign-off runs (R3 for CL-1 to CL-4, R6 for CL-5 to CL-8) and their flow gave eight more findings
+on the block and its flow. Each is fixed in the flow, and each names the run or check that now shows it.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +256,25 @@ fixed in the flow, and each names the run or check that now shows it.
        destroys those nets' wires too and routes again, up to four times.
      - Run R6: the ECO added 73 hold buffers, rerouted their 146 nets in one attempt with 0 router violations,
        and rule 1 kept its 13 pieces from detailed routing.
+   * - CL-5
+     - A leaf whose buffer lay across a context SRAM from its flops was routed around the macro, 64 um of wire where
+       the tree stage's estimate drew 35 um across it, and read 83.9 ps at SS against an estimate of 50.9 ps.
+     - The tree stage moves a flop across an SRAM from its leaf buffer to the nearest leaf of its clock on its side,
+       and a leaf buffer with all its flops across to them. The ECO upsizes any leaf driver still over 55 ps at TT.
+     - ``make leaf-slew`` and ``make clock-slew``; run R7: 30 leaf buffers and 30 flops moved, none left across, worst clock pin 56.4 ps at TT against 71.6 ps in R6.
+   * - CL-6
+     - Trunk groups chosen by route conflicts put a buffer's input and output nets together, whose pin windows
+       overlap on the buffer, and the router joined two pins of one net on M2 through its neighbour's window.
+     - No group holds two nets whose windows touch, and earlier groups keep their wires without guides.
+     - Rule 1 on the trunks alone, 0 pieces against R6's 13; run R7: 8 groups, 0 pieces on the routed and final databases.
+   * - CL-7
+     - The hand-off's Liberty models carried none of the block's derates on their setup and hold arcs, and read up to
+       39.7 ps more slack at the inputs than flat timing.
+     - The input checks come from a model written from derated delays; the integration notes give the chip its hold
+       margin at the outputs, whose single late clock-to-output arc remains.
+     - ``make handoff-derate-one`` and ``model_check.rpt``; run R7: inputs within 0.5 ps of flat timing at every corner, outputs' hold up to +19.2 ps at SS.
+   * - CL-8
+     - The flow's extraction counted every via as a short, because the technology LEF gives the cut layers no
+       resistance, so the ECO stage judged slew and hold on lighter wires than sign-off.
+     - The flow's extraction takes the platform's via resistance.
+     - On R6's database the ECO read the worst leaf at 70.9 ps at TT against sign-off's 71.6 ps.

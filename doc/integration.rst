@@ -274,20 +274,24 @@ receiving end of each output group, or time the block flat from ``grouse_crr.v``
      - 13.6 ps
      - 10.0 ps
    * - Transmit stream outputs
-     - 16.4 ps
-     - 11.5 ps
+     - 17.1 ps
+     - 11.6 ps
      - 8.2 ps
    * - AXI outputs
-     - 18.1 ps
-     - 12.0 ps
-     - 8.8 ps
+     - 18.3 ps
+     - 12.1 ps
+     - 8.9 ps
    * - ``scan_out``
-     - 16.8 ps
-     - 11.5 ps
+     - 16.9 ps
+     - 11.6 ps
      - 8.7 ps
 
+Each figure is the larger of run R6's and run R7's difference, rounded up. Run R7's models, built by ``make handoff``
+from its database, read 12 output hold rows as optimistic, at most +19.2 ps (``rx_ready`` at SS), and every input
+row within 0.5 ps of flat timing.
+
 The input groups need no hold margin beyond your own. At FF the flat hold slack at the block's inputs is as low as
-+5.9 ps (``axi_rdata`` into the host read register), and the model now shows the same.
++6.1 ps in R7 (+5.9 ps in R6, ``axi_rdata`` into the host read register), and the model shows the same.
 
 Placement
 ---------

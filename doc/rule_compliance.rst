@@ -5,7 +5,9 @@ Grouse-CRR rule compliance and margins
 one site of padding beside every cell with five or more inputs, and every fourth M6 and M7 track left to the chip. This
 note gives, for each rule, how the flow sets it up and how the rule check (``scripts/check_rules.py``) counts it, and
 then the block's margins at sign-off. Every figure names the run that made it. The runs are listed in the table of
-runs, and run R6 is ``make signoff`` from an empty build folder at commit 454ddfb on 8 threads.
+runs. Run R7 is ``make signoff`` from an empty build folder at commit 2cb7b74 on 8 threads, and its sign-off figures
+are those of a second ``make signoff`` in the same clone at commit f384f89, which ran only the checks again. Run R6,
+at commit 454ddfb, is the run of release 1.0.
 
 Rule 1: clock trunks on M6 and M7
 ---------------------------------
@@ -49,10 +51,10 @@ about 0.26 um from the pin. Where a neighbouring pin's stack takes the same trac
 aside on each layer, which doubles the reach to about 0.5 um. The flow's windows are 0.45 um, so that a shape in one, which keeps
 at least the kit's spacing from the keep-out's edge, also lies inside the check's window.
 
-On the power-grid database of R6, before any signal routing, the count is 0. On the routed database it is 13
-pieces, 4.5 um in all, on 8 of the 839 trunk nets, against 11,382 pieces (6,121.9 um) in run R3. Ten are wires and
-via landings on M3 to M5 within 2 um of a pin, dips into the window of another net of the same group, and three are
-M2 wires that join two windows of one net. Rule 1 is therefore not met, and stays open in ``signoff/pending``.
+On the power-grid database rule 1 is not applicable. On R7's routed, repaired and final databases the count is 0
+on all 838 trunk nets, against 13 pieces (4.5 um) in R6 and 11,382 (6,121.9 um) in R3. R6's pieces ran through the
+windows of other nets of the same group, most often the windows of a buffer's input and output nets, which overlap
+on the buffer. R7's eight groups hold no two nets whose windows touch. Rule 1 is met.
 
 Rule 2: padding
 ---------------
@@ -61,7 +63,7 @@ Cells with five or more input pins get one placement site of padding on each sid
 the Liberty files, and the padding holds in every placement and legalization step. The check finds every cell with
 five or more inputs and counts any other cell, filler excepted, that overlaps its padded box.
 
-R6 has 970 padded cells and 1,940 padding sites. The count is 0 on the power-grid database and on the routed
+R7 has 970 padded cells and 1,940 padding sites. The count is 0 on the power-grid database and on the routed
 database.
 
 Rule 3: reserved tracks
@@ -73,10 +75,10 @@ and gives the clock trunks minimum width. The check counts every block shape on 
 that comes closer to a minimum-width wire on a reserved track than the kit's spacing for the shape's width (0.032 um
 for a minimum-width shape, 0.072 um for a wider one).
 
-R6's M6 grid has 1,696 tracks and its M7 grid 2,121, none of them reserved. Of 56,247 shapes on M6 and M7 on the
+R7's M6 grid has 1,696 tracks and its M7 grid 2,121, none of them reserved. Of 56,254 shapes on M6 and M7 on the
 routed database, none is too close to a reserved track, so the count is 0, and it is 0 on the power-grid database. The
 least margin is 0 um on both layers: minimum-width signal wires on the tracks next to a reserved one stand exactly
-the kit's 0.032 um from it. The hand-off's LEF abstract also counts 0 (15,057 shapes on M6 and M7), and a copy of it
+the kit's 0.032 um from it. The hand-off's LEF abstract also counts 0 (15,059 shapes on M6 and M7), and a copy of it
 with M6 covered whole fails.
 
 Margins at sign-off
@@ -87,40 +89,40 @@ Margins at sign-off
 
    * - Margin
      - Limit
-     - R6
+     - R7
    * - Setup slack, func, at SS, TT and FF
      - not negative
-     - +12.0, +257.7 and +316.0 ps
+     - +18.2, +257.6 and +315.1 ps
    * - Setup slack, shift, at SS, TT and FF
      - not negative
-     - +8,474, +8,658 and +8,752 ps (10 ns shift clock)
+     - +8,475, +8,659 and +8,752 ps (10 ns shift clock)
    * - Hold slack, func and shift, at SS, TT and FF
      - not negative
-     - +15.6, +12.7 and +1.9 ps
+     - +10.3, +12.1 and +3.7 ps
    * - Skew, ``core_clk``, at SS and FF
      - 80 ps
-     - 74.5 and 56.5 ps
+     - 74.4 and 56.1 ps
    * - Skew, ``host_clk``, at SS and FF
      - 80 ps
-     - 14.4 and 12.4 ps
+     - 14.5 and 12.8 ps
    * - Port registers from their domain's mean
      - 30 ps
-     - 24.5 ps (``core_clk``), 6.8 ps (``host_clk``)
+     - 23.6 ps (``core_clk``), 6.5 ps (``host_clk``)
    * - Host tree against the core tree, at SS and FF
      - 30 ps
-     - 9.2 and 8.4 ps
+     - 9.4 and 8.6 ps
    * - Clock-pin slew at TT
      - 60 ps
-     - 71.6 ps on 11 pins, open
+     - 56.4 ps, none over
    * - Clock-pin slew at SS
      - none
-     - 83.9 ps, 46 pins over 60 ps
+     - 66.4 ps, 33 pins over 60 ps
    * - Static IR drop, VDD and VSS
      - 2.5%
-     - 1.71% (11.96 mV) on the worse rail, an estimate
+     - 1.71% (12 mV) on VSS, an estimate
    * - SLVT share
      - 32%
-     - 2.9% of 52,360 cells
+     - 2.9% of 52,343 cells
    * - Utilization with taps and macros, routed
      - none
      - 61.1%
@@ -129,7 +131,7 @@ Margins at sign-off
      - 26,195.5 um\ :sup:`2` (181.008 x 144.720 um)
    * - M6 and M7 use after the reserved tracks, global route
      - none
-     - 16.90% and 2.91% of the routing capacity left, 45,696 and 4,177 um of wire
+     - 16.98% and 2.95% of the routing capacity left, 45,778 and 4,269 um of wire
 
 The setup slack at SS and hold at FF are those of every path, SRAM paths included. The skew, port-register and
 host-tree figures are from the project's clock check on the extracted wires, the SS slew from ``make clock-slew``,

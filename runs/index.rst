@@ -133,6 +133,18 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - 52,360
      - 61.1%
      - :doc:`r6-signoff`
+   * - R7
+     - leaves kept off the SRAMs; trunks in eight groups of non-touching windows; ECO slew and trunk repair (commit
+       2cb7b74, pending emptied at f384f89)
+     - sign-off, ``SIGNOFF PASS``; rule 1 0 pieces
+     - +18.2
+     - 0.0
+     - +3.7
+     - 0
+     - 0
+     - 52,343
+     - 61.1%
+     - :doc:`r7-signoff`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 
@@ -155,7 +167,8 @@ Cell counts at the first synthesis of the final RTL (``make synth-count``, same 
 ``runs/place.png`` is the placed layout of P4, written by ``flow/scripts/place.tcl`` with the supply nets hidden
 and reduced to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 32``. ``runs/final.png`` is the
 routed layout of R6, written by ``flow/scripts/final.tcl``, and ``runs/congestion.png`` the global router's heat map
-of R6, written by ``flow/scripts/grt.tcl``, both reduced in the same way.
+of R6, written by ``flow/scripts/grt.tcl``, both reduced in the same way. ``runs/r7-final.png`` and
+``runs/r7-congestion.png`` are the same two pictures of R7.
 
 ``make ci`` on a clean checkout at commit 8dfa359, with an empty HOME, took 18.5 minutes on 8 threads and
 reproduced P4's figures exactly (WNS +112.0 ps, TNS 0, 46,420 placed cells, 56.5% with taps). At commit 28209ed,
