@@ -7,49 +7,53 @@ stream. The block, `grouse_crr`, is one flat level on ASAP7 for a 1.1 GHz core c
 after synthesis and nine SRAM macros, under three manufacturability rules on clock layers, cell padding and reserved
 M6/M7 tracks.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 604bb16. Its figures come from run R6 (`runs/r6-signoff.rst`): `make signoff` from an
-empty build folder on 8 threads with the flow of commit 454ddfb, which later commits change only in documents and
-records, then `make handoff` and `signoff run signoff/grouse_crr.toml --release` on its database.
+Release 1.1 is the commit that first declares it in this README. Its figures come from run R7 (`runs/r7-signoff.rst`): `make signoff` from an empty
+build folder on 8 threads at commit 2cb7b74 with the locked limits beside it, then `make signoff` again in the same
+clone at commit f384f89, which only empties `signoff/pending`, so that only the own checks and `signoff run` ran again,
+then `make handoff` and `signoff run signoff/grouse_crr.toml --release` on the same database.
 
-**The block is not signed off.** Sign-off gives `SIGNOFF OPEN` with the rows of `signoff/pending`, and
-`signoff run --release` gives `SIGNOFF FAIL`, both on one item: clock-pin slew at the typical corner, 71.6 ps on 11 of
-11,312 flops against 60 ps. The project's rule check fails on rule 1 with 13 pieces of clock trunk wiring below M6
-(4.5 um on 8 nets, against 11,382 pieces in R3). Every other check of `signoff run` and every other own check passes.
-Both open items are in `signoff/pending` with their best figure, their cause and their next step.
+**Release 1.1 is signed off.** `signoff run` gives `SIGNOFF PASS` with the lock check applicable and passing,
+`signoff run --release` gives `SIGNOFF PASS` (29 passed, the record check included), every own check passes, the rule check counts 0, 0 and 0 on the routed and
+final databases, and `signoff/pending` is empty. The first `make signoff` from the empty folder gave `SIGNOFF FAIL`
+only because `signoff/pending` still held the clock-slew row with nothing failing under it. A run from an empty
+folder at a commit with the empty pending list has not yet been made.
+
+Release 1.0 is commit 604bb16, from run R6 (`runs/r6-signoff.rst`). It was not signed off: clock-pin slew at TT
+was 71.6 ps on 11 pins, and rule 1 counted 13 pieces.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 281.6 Gb/s | 281.63 Gb/s, one result beat per cycle | bench `test=workload`, R6 |
-| Request to `axi_arvalid` | within 8 core cycles | 6 cycles at most | bench `test=latency`, R6 |
-| Setup, func and shift, SS, TT and FF, 5% OCV, 25 ps uncertainty | slack not negative | +12.0 ps (func, SS) | R6 `slack` |
-| Hold, every mode and corner, 8 ps uncertainty | slack not negative | +1.9 ps (func, FF) | R6 `slack` |
-| Skew per domain, SRAM clock pins included | 80 ps | `core_clk` 74.5 ps at SS, 56.5 at FF; `host_clk` 14.4 and 12.4; 61.6 ps by sign-off | `scripts/check_clocks.sh`, R6 |
-| Port registers from their domain's mean | 30 ps at SS and FF | 24.5 ps at most, own check and sign-off | R6 |
-| Host tree insertion against the core tree | within 30 ps | 9.2 ps at SS, 8.4 at FF | `scripts/check_clocks.sh`, R6 |
-| Clock-pin slew at the typical corner | 60 ps | **71.6 ps, 11 of 11,312 pins over: open** (83.9 ps at SS, `make clock-slew`) | R6 `clocks` |
-| Port budgets (rx 360 ps, tx 400 ps, AXI 900 ps) | SDC no easier than the limits | `sdc`, `constrained` and `exceptions` pass | R6 |
-| Outline | goal: die at most 26,200 um2; 1.25:1, long sides north and south | die 181.008 x 144.720 um = 26,195.5 um2 (1.251:1), 61.1% routed with taps and macros | `scripts/check_floorplan.py`, R6 |
-| Scan | every flop, chains of about 800 or fewer per domain | 11,312 scan flops in 16 chains of 660 to 723, each in one domain; shift simulation passes on every chain | R6 |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, none above; clock pins on M7, supply pins on M9 | `routing`, floorplan check, R6 |
-| Vt mix | SLVT at most 32% of cells | 2.9% of 52,360 cells | `scripts/check_vt_mix.py`, R6 |
-| Static IR drop | 2.5% per rail | 1.71% (11.96 mV) at 105.2 mW | R6 `ir`, an estimate |
-| Rule 1, trunk wiring below M6 | 0 | **13 pieces, 4.5 um, on 8 nets: open** | `scripts/check_rules.py`, R6 |
-| Rule 2, padding overlaps | 0 | 0 | `scripts/check_rules.py`, R6 |
-| Rule 3, shapes on reserved tracks | 0 | 0 after the power grid, on the routed database and on the LEF abstract | `scripts/check_rules.py`, R6 |
-| DRC, LVS, routing | no marker outside the stock classes | 0 markers, LVS and routing pass, 0 router violations | R6 |
-| Cells | planned about 43,000 (50,000 first estimate) | 42,841 at synthesis (`LANES` = 4), 52,360 placed with scan, tree, repair and port buffers | `make synth-count`, R6 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R6 `mutants` |
-| Coverage | 90% of lines and branches | 100% and 100% | R6 `coverage` |
+| Throughput | at least 281.6 Gb/s | 281.63 Gb/s, one result beat per cycle | bench `test=workload`, R7 |
+| Request to `axi_arvalid` | within 8 core cycles | 6 cycles at most | bench `test=latency`, R7 |
+| Setup, func and shift, SS, TT and FF, 5% OCV, 25 ps uncertainty | slack not negative | +18.2 ps (func, SS) | R7 `slack` |
+| Hold, every mode and corner, 8 ps uncertainty | slack not negative | +3.7 ps (func and shift, FF) | R7 `slack` |
+| Skew per domain, SRAM clock pins included | 80 ps | `core_clk` 74.4 ps at SS, 56.1 at FF; `host_clk` 14.5 and 12.8; 65.5 ps by sign-off | `scripts/check_clocks.sh`, R7 |
+| Port registers from their domain's mean | 30 ps at SS and FF | 23.6 ps at most, sign-off; 23.3 ps own check | R7 |
+| Host tree insertion against the core tree | within 30 ps | 9.4 ps at SS, 8.6 at FF | `scripts/check_clocks.sh`, R7 |
+| Clock-pin slew at the typical corner | 60 ps (55 ps aim) | 56.4 ps, 0 of 11,312 pins over 60 ps, 2 over the aim (66.4 ps at SS, `make clock-slew`) | R7 `clocks` |
+| Port budgets (rx 360 ps, tx 400 ps, AXI 900 ps) | SDC no easier than the limits | `sdc`, `constrained` and `exceptions` pass | R7 |
+| Outline | goal: die at most 26,200 um2; 1.25:1, long sides north and south | die 181.008 x 144.720 um = 26,195.5 um2 (1.251:1), 61.1% routed with taps and macros | `scripts/check_floorplan.py`, R7 |
+| Scan | every flop, chains of about 800 or fewer per domain | 11,312 scan flops in 16 chains of 660 to 723, each in one domain; shift simulation passes on every chain | R7 |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, none above; clock pins on M7, supply pins on M9 | `routing`, floorplan check, R7 |
+| Vt mix | SLVT at most 32% of cells | 2.9% of 52,343 cells | `scripts/check_vt_mix.py`, R7 |
+| Static IR drop | 2.5% per rail | 1.71% (12 mV, VSS) at 105.2 mW | R7 `ir`, an estimate |
+| Rule 1, trunk wiring below M6 | 0 | 0 on 838 trunk nets | `scripts/check_rules.py`, R7 |
+| Rule 2, padding overlaps | 0 | 0 | `scripts/check_rules.py`, R7 |
+| Rule 3, shapes on reserved tracks | 0 | 0 after the power grid, on the routed database and on the LEF abstract | `scripts/check_rules.py`, R7 |
+| DRC, LVS, routing | no marker outside the stock classes | 0 markers, LVS and routing pass, 0 router violations | R7 |
+| Cells | planned about 43,000 (50,000 first estimate) | 42,841 at synthesis (`LANES` = 4), 52,343 placed with scan, tree, repair and port buffers | `make synth-count`, R7 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R7 `mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% | R7 `coverage` |
 
 Figures that pass through an SRAM rest on the kit's typical-only, abstract fakeram views and are estimates, and so
 are power and IR drop, since the macros' power is the specification's figure. `doc/rule_compliance.rst` gives the
 three rules and every margin with its run.
 
-![Routed layout of R6](runs/final.png)
+![Routed layout of R7](runs/r7-final.png)
 
 ## Hand-off views
 
@@ -57,9 +61,10 @@ three rules and every margin with its run.
 fill, the LEF abstract (M6 and M7 obstructions from the block's own shapes, checked at 0 shapes on reserved tracks,
 and a copy with M6 covered whole checked to fail), Liberty models in mode func at SS, TT and FF, each written in a
 session of its own, the netlist without and with physical cells, the SPEF of each corner, the SDC of each mode, and a
-`MANIFEST` naming the script, commit and run behind each view. The models read up to 39.7 ps of setup and 21.5 ps of
-hold more slack at the ports than flat timing does (`doc/integration.rst`, Timing model). Generated views are never
-committed.
+`MANIFEST` naming the script, commit and run behind each view. The models' input checks carry the block's derates and
+match flat timing within 0.5 ps; at the outputs they read up to 19.2 ps more hold slack than flat timing (R7), and
+`doc/integration.rst` (Timing model) gives the chip's hold margin per output group. `make handoff-derate-one` writes
+and checks the models without derates. Generated views are never committed.
 
 ## What is closed and what is open
 
@@ -77,9 +82,11 @@ Closed:
   new steps of `test=host_reset`; the other five cannot be seen at a port in a zero-delay simulation, and the logic
   that no output reads is named as a finding (`runs/mutants-survivors.rst`).
 - Constraints for modes func and shift.
-- The flow from synthesis to GDS, with both clock pins on M7, the tree without dummy loads and with leaves bounded
-  to 20 um and 20 flops, the trunks routed first in four fenced groups each in its own session, global routing that
-  stops on overflow, and an ECO that reroutes only the nets it touches.
+- The flow from synthesis to GDS, with both clock pins on M7, the tree without dummy loads, with leaves bounded
+  to 20 um and 20 flops and kept on one side of each SRAM, the trunks routed first in as many fenced groups as their
+  touching pin windows need, each in its own session, global routing that stops on overflow, and an ECO that reroutes
+  only the nets it touches, upsizes any leaf driver over 55 ps at TT and reroutes any trunk net left below M6.
+- Clock-pin slew at TT (56.4 ps against 60 ps) and rule 1 (0 pieces), both open in release 1.0.
 - The hand-off views and `make handoff`.
 - The project's own checks, each seen to fail on a bad input: the scan shift simulation through every chain, clock
   skew and port registers per domain, corner and mode, floorplan and scan targets, Vt mix, the three manufacturability
@@ -87,15 +94,15 @@ Closed:
 
 Open:
 
-- Clock-pin slew at the typical corner: 71.6 ps on the 11 flops of one leaf behind the match unit's write gate, on a
-  BUFx4 that leaf balancing chose. The balancing bounds slew on the tree stage's wire estimate, which read at least
-  24 ps under the routed figure on that leaf. Four tree builds missed this target (R1 66.2 ps, R2 82.3, R3 71.4, R6
-  71.6). Next: give the bound that margin or keep leaf drivers at BUFx8 and above, then resize that leaf by ECO.
-- Rule 1: 13 pieces on 8 trunk nets after three routing schemes (R3, trial T2, R6). Next: reroute those nets alone
-  under their own windows in a scripted ECO.
-- Hold at FF is +1.9 ps, non-negative but under the ECO's own 8 ps margin, and the Liberty models are optimistic
-  at the ports, so chip timing must keep hold margin at the block's pins or time the block flat.
-- The SS slew report and the model comparison are reports, not checks with a limit.
+- Clock-pin slew misses the 55 ps aim by 1.4 ps on two pins of one leaf, 26 by 54 um, that the tree builder made from
+  a branch net with few flops (the 60 ps limit is met).
+- Hold at FF is +3.7 ps, non-negative but under the ECO's own 8 ps margin, on scan SI pins; why the repair stopped
+  on them was not found.
+- The timing models are optimistic on hold at the outputs (up to 19.2 ps at SS), so chip timing must keep the margin
+  given in the integration notes or time the block flat.
+- The ECO's trunk reroute has only been tried on R6's database, where it would have been dropped with 67 router
+  markers; R7 did not need it.
+- The SS slew report, the leaf slew table and the model comparison are reports, not checks with a limit.
 
 ## Documents
 
@@ -123,6 +130,7 @@ and, outside CI, the Debian package `rumur` for the protocol models.
 | `make signoff` | the whole flow to GDS, every own check, then `signoff run signoff/grouse_crr.toml --record`; about 2.5 hours on 8 threads |
 | `make handoff` | the hand-off views into `build/handoff/` from the final database of `make signoff` (GDS, LEF abstract and its reserved-track check, Liberty per corner, netlists, SPEF, SDC, manifest); about 4 minutes |
 | `make clock-slew` | clock-pin slew at TT and SS with sign-off's extraction, after `make signoff` |
+| `make leaf-slew` | each clock leaf's slew at SS, the tree stage's estimate against sign-off's extraction, after `make signoff` |
 | `make flow-final` | the flow to GDS alone, each stage saved under `build/flow/` and `build/flow2/` |
 | `make flow-place` | synthesis, rule set-up, floorplan, power grid, taps and placement |
 | `make synth-count` | cell counts at `LANES` 4 and 2 |
