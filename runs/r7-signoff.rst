@@ -7,7 +7,8 @@ with the locked limits beside it. It took 151 minutes, and every stage and own c
 ("remove the row"). The rows were removed (commit f384f89) and ``make signoff`` was run again in the same clone. Every
 flow stage was up to date by content, so only the own checks and ``signoff run`` ran again (18 minutes), and gave
 ``SIGNOFF PASS``, recorded in ``runs/signoff.csv``. ``make handoff`` and ``signoff run --release`` were then run on
-the same database. No ``make signoff`` from an empty folder has yet been run at a commit with the empty pending list.
+the same database. No ``make signoff`` from an empty folder has yet been run at a commit with the empty pending list. Release 1.1 is
+commit b68ee9c, which records this run.
 
 Clock-pin slew
 --------------

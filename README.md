@@ -9,7 +9,7 @@ M6/M7 tracks.
 
 ## Release 1.1
 
-Release 1.1 is the commit that first declares it in this README. Its figures come from run R7 (`runs/r7-signoff.rst`): `make signoff` from an empty
+Release 1.1 is commit b68ee9c. Its figures come from run R7 (`runs/r7-signoff.rst`): `make signoff` from an empty
 build folder on 8 threads at commit 2cb7b74 with the locked limits beside it, then `make signoff` again in the same
 clone at commit f384f89, which only empties `signoff/pending`, so that only the own checks and `signoff run` ran again,
 then `make handoff` and `signoff run signoff/grouse_crr.toml --release` on the same database.
