@@ -1,5 +1,5 @@
-R7: leaves kept off the SRAMs, trunks in window-coloured groups, the third whole sign-off run
-===============================================================================================
+R7: leaves kept off the SRAMs, trunks in window-colored groups, the third whole sign-off run
+==============================================================================================
 
 R7 is ``make signoff`` from an empty build folder on 8 threads, in a fresh clone of the repository at commit 2cb7b74,
 with the locked limits beside it. It took 151 minutes, and every stage and own check passed. Sign-off gave
@@ -7,8 +7,8 @@ with the locked limits beside it. It took 151 minutes, and every stage and own c
 ("remove the row"). The rows were removed (commit f384f89) and ``make signoff`` was run again in the same clone. Every
 flow stage was up to date by content, so only the own checks and ``signoff run`` ran again (18 minutes), and gave
 ``SIGNOFF PASS``, recorded in ``runs/signoff.csv``. ``make handoff`` and ``signoff run --release`` were then run on
-the same database. No ``make signoff`` from an empty folder has yet been run at a commit with the empty pending list. Release 1.1 is
-commit b68ee9c, which records this run.
+the same database. No ``make signoff`` from an empty folder has yet been run at a commit with the empty pending
+list. Release 1.1 is commit b68ee9c, which records this run.
 
 Clock-pin slew
 --------------
@@ -52,8 +52,8 @@ Fix. The tree stage now keeps every leaf on one side of each SRAM. A flop across
 the nearest leaf of its clock on its own side, and a leaf buffer whose flops all lie across moves to them, so that the
 trunk above, on M6 and M7, makes the crossing. The leaf-span and leaf-size bounds and the balancing's 60 ps bound at
 SS stay as they were. The specification's Leaf span section gives the derivation. The ECO stage then reads every clock
-pin at TT and SS with the routed wires, and upsizes the driver of any leaf with a pin over 55 ps at TT, reading TT in
-its own session. On R6's routed database that repair took the worst leaf to BUFx24 and still read 55.4 ps at TT, and
+pin at TT and SS with the routed wires, in sessions of its own before and after its repairs, and upsizes the driver
+of any leaf with a pin over 55 ps at TT, read in the ECO session on the routed wires. On R6's routed database that repair took the worst leaf to BUFx24 and still read 55.4 ps at TT, and
 printed its warning, which is why it is only the safety net.
 
 In R7, the tree stage moved 30 leaf buffers and 30 flops, and left no flop across an SRAM from its leaf buffer. Before
