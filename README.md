@@ -15,8 +15,8 @@ clone at commit f384f89, which only empties `signoff/pending`, so that only the 
 then `make handoff` and `signoff run signoff/grouse_crr.toml --release` on the same database.
 
 **Release 1.1 is signed off.** `signoff run` gives `SIGNOFF PASS` with the lock check applicable and passing,
-`signoff run --release` gives `SIGNOFF PASS` (29 passed, the record check included), every own check passes, the rule check counts 0, 0 and 0 on the routed and
-final databases, and `signoff/pending` is empty. The first `make signoff` from the empty folder gave `SIGNOFF FAIL`
+`signoff run --release` gives `SIGNOFF PASS` (29 passed, the record check included), every own check passes, the
+rule check counts 0, 0 and 0 on the routed and final databases, and `signoff/pending` is empty. The first `make signoff` from the empty folder gave `SIGNOFF FAIL`
 only because `signoff/pending` still held the clock-slew row with nothing failing under it. A run from an empty
 folder at a commit with the empty pending list has not yet been made.
 
@@ -94,6 +94,8 @@ Closed:
 
 Open:
 
+- No `make signoff` from an empty build folder has been run at a commit with the empty `signoff/pending`; R7's
+  `SIGNOFF PASS` is from its second `make signoff`, which re-ran only the checks.
 - Clock-pin slew misses the 55 ps aim by 1.4 ps on two pins of one leaf, 26 by 54 um, that the tree builder made from
   a branch net with few flops (the 60 ps limit is met).
 - Hold at FF is +3.7 ps, non-negative but under the ECO's own 8 ps margin, on scan SI pins; why the repair stopped
