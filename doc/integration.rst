@@ -43,255 +43,161 @@ must be zero, and the same check is run on a copy with M6 covered whole, which m
 Timing model
 ~~~~~~~~~~~~
 
-Each model is written from the routed netlist with that corner's extraction, one corner to a session, from the
-functional constraints without their driving cell. Read it with the SDC of your chip, not with the block's, and apply
-your chip's cell-delay derates to it as you would to any other cell.
+Each corner has two models of mode func, written from the routed netlist with that corner's extraction, one corner to
+a session, from the functional constraints without their driving cell. The two have the same pins, checks and
+clock-tree latencies and differ only in their clock-to-output arcs, because a Liberty arc holds one delay.
 
-The model's setup and hold arcs at the inputs include the block's on-chip variation derates (0.95 early and 1.05 late on
-cells and nets, 0.90 and 1.10 on the SRAMs). OpenSTA's ``write_timing_model`` sets the constraints' derates aside, and
-a chip's ``-cell_delay`` derate does not reach a setup or hold arc. The hand-off therefore writes each corner's model
-twice in the same session: once as the tool makes it, and once after the block's delays have been written to an SDF,
-scaled by the derates and read back. The input checks are taken from the second model. The clock-to-output arcs and the
-clock-tree latencies come from the first, without derates, so that your derates apply to them.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
 
-Checking the model
-^^^^^^^^^^^^^^^^^^
+   * - File
+     - Read with
+     - Clock-to-output arcs
+   * - ``grouse_crr_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``read_liberty -max``
+     - Late delays, for setup
+   * - ``grouse_crr_ss_min.lib``, ``_tt_min.lib``, ``_ff_min.lib``
+     - ``read_liberty -min``
+     - Early delays, for hold
 
-The model is read back in OpenSTA against a wrapper that instantiates the block once with the block's own port
-delays, and its worst slack per port group is compared with flat timing of the netlist (``model_check.rpt``). A row
-where the model shows more than 1 ps more slack than flat timing is marked optimistic.
+You must read both models of each corner, the second with ``-min`` (or as ``-liberty_min`` of the corner's scene), so
+that OpenSTA times minimum delays and hold through the early arcs. At SS, for example:
 
-The figures below come from run R6's database, the one that the release's views are built from. Two runs were made
-on it. ``make handoff-derate-one`` writes and checks each corner's model with the ``set_timing_derate`` lines left out
-of the constraints, so that flat timing has no derate either (``build/handoff_experiment/derate_one/model_check.rpt``).
-With derate 1.0 the model matched flat timing within 0.5 ps at every input group and corner, against up to +39.7 ps
-with the derates in the release model, so the derates were the cause at the inputs. The outputs kept their hold
-difference with derate 1.0 (+20.2 ps at ``rx_ready`` at SS, +14.3 ps at TT and +10.5 ps at FF), so that difference has
-another cause.
+.. code-block:: tcl
 
-The model holds one clock-to-output arc per output (``timing_type : rising_edge``), and the tool takes it from the late
-analysis. Flat hold timing uses the early analysis, whose delays are lower even without a derate, because the kit's
-cells have lower pin capacitances and slews in it (at SS, 483.3 ps against 502.8 ps from ``core_clk`` to ``rx_ready``).
-An early arc was tried beside the late one in the SS model, and OpenSTA timed hold through the late arc all the same,
-so the hold difference at the outputs stays.
+   read_liberty -max grouse_crr_ss.lib
+   read_liberty -min grouse_crr_ss_min.lib
 
-The table gives model less flat slack in ps, for the release model of run R6 and for the model that ``make handoff``
-writes now. A positive figure is optimistic.
+If you read ``grouse_crr_ss.lib`` alone, hold at the block's outputs is timed with the late clock-to-output delays
+and reads up to 18.6 ps more slack than flat timing. Read the models with the SDC of your chip, not with the block's,
+and apply your chip's cell-delay derates to both as you would to any other cell.
+
+The setup and hold arcs at the inputs include the block's on-chip variation derates (0.95 early and 1.05 late on cells
+and nets, 0.90 and 1.10 on the SRAMs). OpenSTA's ``write_timing_model`` sets the constraints' derates aside, and a
+chip's ``-cell_delay`` derate does not reach a setup or hold arc. The hand-off therefore writes the model a second time
+in the same session, after the block's delays have been written to an SDF, scaled by the derates and read back, and
+takes the input checks from it. The clock-to-output arcs and the clock-tree latencies carry no derate, so that your
+derates apply to them.
+
+``write_timing_model`` takes every clock-to-output arc from the late analysis. The early arcs of the ``_min`` model
+come from a third model, written after the early delay of every arc has been read back in place of the late one. The
+tool builds each clock-to-output table from the path delay and the table of the last cell, without the wire to the
+port, so at the block's own output load (4 fF) a table misses the flat arrival by a fraction of a picosecond (0.17 to
+0.41 ps on release 1.1). Each table of both models is therefore moved onto the flat arrival (late or early, without
+derates) at that load.
+
+Checking the models
+^^^^^^^^^^^^^^^^^^^
+
+The models are read back in OpenSTA against a wrapper that instantiates the block once with the block's own port
+delays, and the worst slack of each port group is compared with flat timing of the netlist (``model_check.rpt``). The
+wrapper is timed twice: with both models, as you must read them, and with the late model alone. ``make handoff`` fails
+if, with both models, any output group shows more than 0.01 ps more slack than flat timing, or any input group differs
+from flat timing by more than 0.5 ps.
+
+Flat timing is taken after the extraction has been read a second time, because ``write_timing_model`` leaves each
+output net reduced without its port load. Release 1.1 as first handed off timed the outputs in that state, and its
+flat figures at the outputs were off by up to 1.6 ps.
+
+The table gives the worst hold slack in ps of each output group on release 1.1 (run R7's final database, built with
+``make handoff-1.1``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Port group
-     - Check
-     - SS, release
-     - SS, now
-     - TT, release
-     - TT, now
-     - FF, release
-     - FF, now
-   * - Receive stream inputs
-     - Setup
-     - +22.32
-     - +0.00
-     - +16.18
-     - +0.00
-     - +12.98
-     - +0.00
-   * - Receive stream inputs
-     - Hold
-     - +15.08
-     - +0.00
-     - +11.93
-     - +0.00
-     - +10.44
-     - +0.00
-   * - ``rx_ready``
-     - Setup
-     - -0.71
-     - -0.71
-     - -0.48
-     - -0.48
-     - -0.33
-     - -0.33
-   * - ``rx_ready``
-     - Hold
-     - +19.23
-     - +19.23
-     - +13.56
-     - +13.56
-     - +9.98
-     - +9.98
-   * - Transmit stream outputs
-     - Setup
-     - -0.47
-     - -0.47
-     - -0.32
-     - -0.32
-     - -0.22
-     - -0.22
-   * - Transmit stream outputs
-     - Hold
-     - +16.31
-     - +16.31
-     - +11.49
-     - +11.49
-     - +8.19
-     - +8.19
-   * - ``tx_credit``
-     - Setup
-     - +16.72
-     - +0.00
-     - +12.82
-     - +0.00
-     - +10.57
-     - +0.00
-   * - ``tx_credit``
-     - Hold
-     - +17.13
-     - +0.00
-     - +13.11
-     - +0.00
-     - +10.80
-     - +0.00
-   * - AXI inputs
-     - Setup
-     - +39.66
-     - +0.33
-     - +28.31
-     - +0.35
-     - +22.01
-     - +0.00
-   * - AXI inputs
-     - Hold
-     - +19.09
-     - +0.00
-     - +14.61
-     - +0.00
-     - +11.59
-     - +0.00
-   * - AXI outputs
-     - Setup
-     - -1.20
-     - -1.20
-     - -0.79
-     - -0.79
-     - -0.55
-     - -0.55
-   * - AXI outputs
-     - Hold
-     - +18.01
-     - +18.01
-     - +11.99
-     - +11.99
-     - +8.72
-     - +8.72
-   * - ``core_rst_n``
-     - Setup
-     - +28.84
-     - +0.00
-     - +21.80
-     - +0.00
-     - +17.84
-     - +0.00
-   * - ``core_rst_n``
-     - Hold
-     - +21.14
-     - +0.00
-     - +15.25
-     - +0.01
-     - +12.80
-     - +0.00
-   * - ``host_rst_n``
-     - Setup
-     - +23.86
-     - +0.47
-     - +17.50
-     - +0.00
-     - +13.98
-     - +0.00
-   * - ``host_rst_n``
-     - Hold
-     - +21.49
-     - +0.00
-     - +15.72
-     - +0.00
-     - +12.50
-     - +0.00
-   * - ``scan_in``
-     - Setup
-     - +22.13
-     - +0.00
-     - +13.95
-     - +0.00
-     - +11.53
-     - +0.00
-   * - ``scan_in``
-     - Hold
-     - +18.55
-     - +0.00
-     - +14.05
-     - +0.00
-     - +11.51
-     - +0.00
-   * - ``scan_out``
-     - Setup
-     - -0.48
-     - -0.48
-     - -0.34
-     - -0.34
-     - -0.25
-     - -0.25
-   * - ``scan_out``
-     - Hold
-     - +16.79
-     - +16.79
-     - +11.50
-     - +11.50
-     - +8.67
-     - +8.67
+   * - Corner
+     - Output group
+     - Flat
+     - Both models
+     - Late model alone
+   * - SS
+     - ``rx_ready``
+     - 222.24
+     - 222.24
+     - 240.86
+   * - SS
+     - Transmit stream outputs
+     - 75.73
+     - 75.73
+     - 92.46
+   * - SS
+     - AXI outputs
+     - 89.95
+     - 89.95
+     - 107.72
+   * - SS
+     - ``scan_out``
+     - 120.50
+     - 120.50
+     - 136.87
+   * - TT
+     - ``rx_ready``
+     - 157.11
+     - 157.11
+     - 170.12
+   * - TT
+     - Transmit stream outputs
+     - 47.85
+     - 47.85
+     - 59.11
+   * - TT
+     - AXI outputs
+     - 58.57
+     - 58.57
+     - 70.32
+   * - TT
+     - ``scan_out``
+     - 83.04
+     - 83.04
+     - 94.24
+   * - FF
+     - ``rx_ready``
+     - 111.79
+     - 111.79
+     - 121.48
+   * - FF
+     - Transmit stream outputs
+     - 27.31
+     - 27.31
+     - 35.28
+   * - FF
+     - AXI outputs
+     - 40.31
+     - 40.31
+     - 48.89
+   * - FF
+     - ``scan_out``
+     - 57.04
+     - 57.04
+     - 65.51
 
-The +0.3 to +0.5 ps left in setup at the AXI inputs and ``host_rst_n`` is within the check's tolerance, and it
-appears with derate 1.0 too, so it comes from the round trip through the SDF. When the SDF is read back, OpenSTA finds
-no arc for some of the kit's conditional delays (warning STA-0191 in ``build/handoff/work/model_*.log``), and those
-arcs keep the delay of the cell's unconditional arc.
+With both models every output group matches flat timing within 0.001 ps in setup and in hold, at every corner. Every
+input group is within 0.001 ps of flat timing in hold. In setup the AXI inputs read 0.33 ps (SS) and 0.35 ps (TT) more
+slack and ``host_rst_n`` 0.48 ps (SS), which comes from the round trip through the SDF: when the SDF is read back,
+OpenSTA finds no arc for some of the kit's conditional delays (warning STA-0191 in ``build/handoff/work/model_*.log``),
+and those arcs keep the delay of the cell's unconditional arc.
+
+``make handoff-derate-one HANDOFF_RELEASE=1.1`` writes and checks the models with the ``set_timing_derate`` lines left
+out of the constraints, so that flat timing has no derate either. On release 1.1 it gives the same picture: every
+output group within 0.001 ps with both models, every input group within 0.5 ps, and the late model alone up to
+19.6 ps optimistic in hold at SS.
+
+The tables are exact at the 4 fF load of the block's constraints. With 1 fF on every output, in flat timing and in the
+wrapper, both models read up to 0.18 ps more hold slack than flat timing (AXI outputs at SS). With 20 fF, they read up
+to 0.72 ps less hold slack and up to 1.16 ps more setup slack (AXI outputs at SS). These two loads were checked once,
+at SS only.
 
 Margin at the chip
 ^^^^^^^^^^^^^^^^^^
 
-Setup through the model is within 1.2 ps of flat timing, and at the outputs the model is the more pessimistic, so
-setup needs no margin of its own. Hold at the outputs is optimistic, so you must leave the following hold margin at the
-receiving end of each output group, or time the block flat from ``grouse_crr.v`` and its SPEF.
+With both models read, the outputs need no hold or setup margin beyond your own at a load near 4 fF. For an output
+that drives much less, leave 0.2 ps of hold, and for one that drives 20 fF or more, check its setup flat. The input
+groups need no margin either. At FF the flat hold slack at the block's inputs is as low as +6.1 ps (``axi_rdata``
+into the host read register), and the models show the same.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Output group
-     - SS
-     - TT
-     - FF
-   * - ``rx_ready``
-     - 19.3 ps
-     - 13.6 ps
-     - 10.0 ps
-   * - Transmit stream outputs
-     - 17.1 ps
-     - 11.6 ps
-     - 8.2 ps
-   * - AXI outputs
-     - 18.3 ps
-     - 12.1 ps
-     - 8.9 ps
-   * - ``scan_out``
-     - 16.9 ps
-     - 11.6 ps
-     - 8.7 ps
-
-Each figure is the larger of run R6's and run R7's difference, rounded up. Run R7's models, built by ``make handoff``
-from its database, read 12 output hold rows as optimistic, at most +19.2 ps (``rx_ready`` at SS), and every input
-row within 0.5 ps of flat timing.
-
-The input groups need no hold margin beyond your own. At FF the flat hold slack at the block's inputs is as low as
-+6.1 ps in R7 (+5.9 ps in R6, ``axi_rdata`` into the host read register), and the model shows the same.
+Release 1.1 as first handed off had only the late models, which read up to 19.2 ps more hold slack than flat timing
+at the outputs. If you hold those views, replace them with the current ones and the ``_min`` models.
 
 Placement
 ---------

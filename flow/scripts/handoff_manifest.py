@@ -43,6 +43,7 @@ def run_identity(record, database, database_digest, final):
 def main():
     parser = argparse.ArgumentParser(description="List the hand-off views with their sources")
     parser.add_argument("handoff", help="hand-off folder")
+    parser.add_argument("--release", required=True)
     parser.add_argument("--database", required=True)
     parser.add_argument("--final", required=True, help="folder of the flow's final views")
     parser.add_argument("--parasitics", required=True, help="folder of the sign-off extraction")
@@ -62,10 +63,14 @@ def main():
     for corner in args.corners:
         tag = corner.lower()
         views.append((f"{top}_{tag}.lib", f"timing model, mode func, {corner} cells with the {corner} extraction, "
-                      "input checks derated",
+                      "input checks derated, late clock-to-output arcs",
                       "flow/scripts/handoff_model.tcl, flow/scripts/handoff_sdf_derate.py, "
                       "flow/scripts/handoff_model_merge.py"))
-    views.append(("model_check.rpt", "model against flat timing, port slack by group and corner",
+        views.append((f"{top}_{tag}_min.lib", f"timing model for minimum delays (read_liberty -min) at {corner}: "
+                      f"{top}_{tag}.lib with early clock-to-output arcs",
+                      "flow/scripts/handoff_model.tcl, flow/scripts/handoff_sdf_derate.py, "
+                      "flow/scripts/handoff_model_merge.py"))
+    views.append(("model_check.rpt", "models against flat timing, port slack by group and corner",
                   "flow/scripts/handoff_model_check.tcl, flow/scripts/handoff_model_report.py"))
     views += [(f"{top}.v", "netlist without fill, decap and tap cells", "flow/scripts/handoff_netlist.tcl"),
               (f"{top}_lvs.v", "netlist with every cell and the supplies, for LVS", "flow/scripts/handoff_netlist.tcl")]
@@ -87,7 +92,7 @@ def main():
     database_digest = digest(database)
     identity, note = run_identity(Path(args.record), database, database_digest, args.final)
 
-    lines = [f"# {top} hand-off views", "",
+    lines = [f"# {top} hand-off views, release {args.release}", "",
              f"Commit: {commit} (working tree {tree} when the views were written)", "",
              f"Run: {identity}", "", note, "",
              f"Database: {database} (sha256 {database_digest})", "",
@@ -96,7 +101,7 @@ def main():
         path = handoff / name
         lines.append(f"| {name} | {contents} | {script} | {path.stat().st_size} | {digest(path)[:16]} |")
     (handoff / "MANIFEST").write_text("\n".join(lines) + "\n")
-    print(f"handoff_manifest: {len(views)} views, commit {commit[:12]} ({tree}), {identity}")
+    print(f"handoff_manifest: release {args.release}, {len(views)} views, commit {commit[:12]} ({tree}), {identity}")
     return 0
 
 

@@ -42,6 +42,11 @@ puts "handoff: $corner parasitics from $::env(HANDOFF_SPEF)"
 write_timing_model -library_name grouse_crr_$tag -cell_name grouse_crr $work/${tag}_underated.lib
 puts "handoff: wrote $work/${tag}_underated.lib"
 
+# read the parasitics again before timing the ports
+# The timer reduces a net's parasitics once, with the load that it has then, and write_timing_model times the block
+# with the port loads set aside. Without a new read, every output net keeps that reduction without its load.
+read_spef $::env(HANDOFF_SPEF)
+
 # time the ports on the flat netlist
 write_group_slacks $work/${tag}_flat.tsv
 
@@ -77,17 +82,67 @@ puts $handle [join $wrapper "\n"]
 close $handle
 puts "handoff: restated $rewritten port delays in $work/${tag}_wrapper.sdc"
 
+# list the early and late arrival at each output with its load and without derates
+# The derated delays below take the derates from the flat constraints' file.
+unset_timing_derate
+set handle [open $work/${tag}_arrivals.tsv w]
+puts $handle "port\ttransition\tclock\tearly_ps\tlate_ps"
+foreach port [get_ports -filter "direction == output"] {
+    foreach transition {rise fall} {
+        set row [list [get_full_name $port] $transition]
+        foreach delay {min max} {
+            set path [lindex [find_timing_paths -${transition}_to $port -path_delay $delay] 0]
+            if {$path eq ""} {
+                break
+            }
+            set clock [get_property [get_property $path startpoint_clock] name]
+            if {$delay eq "min"} {
+                lappend row $clock
+            } elseif {$clock ne [lindex $row 2]} {
+                error "handoff: the early and late paths to [get_full_name $port] start on different clocks"
+            }
+            lappend row [format %.4f [get_property [lindex [get_property $path points] end] arrival]]
+        }
+        if {[llength $row] == 5} {
+            puts $handle [join $row "\t"]
+        }
+    }
+}
+close $handle
+puts "handoff: wrote $work/${tag}_arrivals.tsv"
+
+# write the block's delays with the port loads, and again without them as write_timing_model sees the block
+write_sdf -digits 4 -no_timestamp -no_version $work/${tag}.sdf
+set_load 0 [all_outputs]
+read_spef $::env(HANDOFF_SPEF)
+write_sdf -digits 4 -no_timestamp -no_version $work/${tag}_unloaded.sdf
+puts "handoff: wrote $work/${tag}.sdf and $work/${tag}_unloaded.sdf"
+
 # write the model again from delays with the constraints' derates applied
 # write_timing_model sets the derates aside, and the chip's derates reach the model's delay arcs but not its
 # setup and hold arcs. The input checks are therefore taken from a model written from delays derated beforehand,
 # and the clock-to-output arcs from the one without, for the chip to derate.
-write_sdf -digits 4 -no_timestamp -no_version $work/${tag}.sdf
 set derate [file join [file dirname [info script]] handoff_sdf_derate.py]
 puts [exec python3 $derate $work/${tag}.sdf $work/${tag}_derated.sdf --sdc $work/${tag}_flat.sdc]
 read_sdf $work/${tag}_derated.sdf
 write_timing_model -library_name grouse_crr_$tag -cell_name grouse_crr $work/${tag}_derated.lib
 puts "handoff: wrote $work/${tag}_derated.lib"
 
-# join the derated checks to the model
+# join the derated checks to the model, with its outputs on the late arrivals
 set merge [file join [file dirname [info script]] handoff_model_merge.py]
-puts [exec python3 $merge $work/${tag}_underated.lib $work/${tag}_derated.lib $::env(HANDOFF_LIB)]
+puts [exec python3 $merge $work/${tag}_underated.lib $work/${tag}_derated.lib $::env(HANDOFF_LIB) \
+    --arrivals $work/${tag}_arrivals.tsv --bound late --sdc $work/${tag}_flat.sdc]
+
+# write the model for minimum delays from the early delays
+# write_timing_model takes every clock-to-output arc from the late analysis, so one model would time hold with late
+# delays. The delays without port loads are read once more with each early value in the late place too, and this
+# model's arcs are then the early ones, without derates as in the other model. The min model is the other model with
+# these arcs in place of its own, so that the two differ in nothing else.
+puts [exec python3 $derate $work/${tag}_unloaded.sdf $work/${tag}_early.sdf --early]
+read_sdf $work/${tag}_early.sdf
+write_timing_model -library_name grouse_crr_${tag}_min -cell_name grouse_crr $work/${tag}_early.lib
+puts "handoff: wrote $work/${tag}_early.lib"
+
+# copy the model with these clock-to-output arcs, put on the early arrivals
+puts [exec python3 $merge $::env(HANDOFF_LIB) $work/${tag}_early.lib $::env(HANDOFF_MIN_LIB) --take outputs \
+    --library grouse_crr_${tag}_min --arrivals $work/${tag}_arrivals.tsv --bound early --sdc $work/${tag}_flat.sdc]

@@ -35,17 +35,18 @@ proc worst_group_path {ports direction delay} {
 proc write_group_slacks {file} {
     global port_groups
     set handle [open $file w]
-    puts $handle "group\tports\tcheck\tslack_ps\tstartpoint\tendpoint"
+    puts $handle "group\tdirection\tports\tcheck\tslack_ps\tstartpoint\tendpoint"
     foreach {group patterns} $port_groups {
         set ports [get_ports $patterns]
         set direction [get_property [lindex $ports 0] direction]
         foreach {check delay} {setup max hold min} {
             set worst [worst_group_path $ports $direction $delay]
             if {$worst eq "none"} {
-                puts $handle "$group\t[llength $ports]\t$check\tnone\t-\t-"
+                puts $handle "$group\t$direction\t[llength $ports]\t$check\tnone\t-\t-"
             } else {
                 lassign $worst slack start end
-                puts $handle [format "%s\t%d\t%s\t%.2f\t%s\t%s" $group [llength $ports] $check $slack $start $end]
+                puts $handle [format "%s\t%s\t%d\t%s\t%.3f\t%s\t%s" $group $direction [llength $ports] $check $slack \
+                    $start $end]
             }
         }
     }

@@ -14,13 +14,13 @@ def fail(message):
     sys.exit(2)
 
 
-def scale_line(line, early, late):
+def scale_line(line, early, late, early_only):
     def scaled(match):
         low, typical, high = match.groups()
         if low is None or high is None:
             fail(f"a delay without a min or max value in: {line.strip()}")
         low = float(low) * early
-        high = float(high) * late
+        high = low if early_only else float(high) * late
         return f"({low:.4f}::{high:.4f})"
     return TRIPLE.sub(scaled, line)
 
@@ -58,9 +58,13 @@ def main():
     parser = argparse.ArgumentParser(description="Apply a constraints file's derates to the min and max delays of an SDF")
     parser.add_argument("input")
     parser.add_argument("output")
-    parser.add_argument("--sdc", required=True, help="the constraints as write_sdc writes them")
+    parser.add_argument("--sdc", help="the constraints as write_sdc writes them, without which no derate is applied")
+    parser.add_argument("--early", action="store_true", help="write each early delay as the late one too")
     args = parser.parse_args()
-    derates, macros = read_derates(Path(args.sdc))
+    if args.sdc:
+        derates, macros = read_derates(Path(args.sdc))
+    else:
+        derates, macros = {kind: {"early": 1.0, "late": 1.0} for kind in ("cell", "net")}, {}
     macros = {name: (values["early"], values["late"]) for name, values in macros.items()}
 
     source = Path(args.input)
@@ -98,7 +102,7 @@ def main():
                 else:
                     early, late = derates["cell"]["early"], derates["cell"]["late"]
                     counts["cell"] += 1
-                line = scale_line(line, early, late)
+                line = scale_line(line, early, late, args.early)
             lines.append(line)
 
     if not counts["cell"] or not counts["net"]:
@@ -107,6 +111,8 @@ def main():
     summary = ", ".join(f"{kind} {values['early']}/{values['late']}" for kind, values in derates.items())
     summary += "".join(f", {name} {early}/{late}" for name, (early, late) in sorted(macros.items()))
     print(f"handoff_sdf_derate: derates early/late {summary}")
+    if args.early:
+        print("handoff_sdf_derate: early delays written in place of the late ones")
     print(f"handoff_sdf_derate: scaled {counts['cell']} cell, {counts['macro']} macro and {counts['net']} net delay "
           f"lines, wrote {args.output}")
     return 0
