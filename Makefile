@@ -8,7 +8,8 @@ SIGNOFF_CONFIG := signoff/grouse_crr.toml
 PLACED_DB := build/flow/place/place.odb
 JOBS ?= 8
 
-.PHONY: all test ci function early check-place check-rules check-scan selftest model signoff own-checks clock-slew leaf-slew \
+.PHONY: all test ci function early check-place check-rules check-scan selftest model signoff own-checks run-own-checks \
+  clock-slew leaf-slew \
   own-scan own-clocks own-clocks-test own-rules own-floorplan own-vt own-xprop
 
 all: flow-place
@@ -17,11 +18,12 @@ include flow/flow.mk
 include flow/flow2.mk
 include flow/handoff.mk
 include model/murphi/model.mk
+include eco/eco.mk
 
 # run the checks that every landing must pass
 test: ci
 
-ci: flow-place function selftest early check-place check-rules check-scan
+ci: flow-place function eco-verify selftest early check-place check-rules check-scan
 
 # judge the RTL and the testbench
 function:
@@ -56,18 +58,27 @@ selftest:
 	bash scripts/test_check_xprop.sh
 	bash scripts/test_flow_checks.sh
 
-# rebuild the block to GDS and judge it
+# rebuild release 1.1 and the functional ECO to GDS and judge both
 # Every own check runs even when an earlier one fails, and the target fails at the end if any did.
 FINAL := build/flow/final
-OWN_CHECKS := build/checks/own
+CHECKS ?= build/checks
+OWN_CHECKS = $(CHECKS)/own
 
 signoff: flow-final
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory clock-slew || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 own-checks: flow-final
+	@$(MAKE) --no-print-directory run-own-checks
+
+# run every own check on one final database, named by FINAL, CHECKS and OWN_RTL
+OWN_RTL ?= rtl
+
+run-own-checks:
 	@mkdir -p $(OWN_CHECKS); status=0; \
 	for check in scan clocks clocks-test rules floorplan vt xprop; do \
 	  echo "own-checks: running $$check"; \
@@ -79,15 +90,17 @@ own-checks: flow-final
 	done; exit $$status
 
 own-scan:
-	bash scripts/scan_shift_sim.sh $(FINAL)/$(FLOW_TOP).v build/flow2/stitch/chains.txt build/checks/scan_final
+	bash scripts/scan_shift_sim.sh $(FINAL)/$(FLOW_TOP).v build/flow2/stitch/chains.txt $(CHECKS)/scan_final
 
 own-clocks:
 	bash scripts/check_clocks.sh $(FINAL)/$(FLOW_TOP).odb --spef ss=$(FINAL)/$(FLOW_TOP).spef \
-	  --spef ff=$(FINAL)/$(FLOW_TOP).spef --out build/checks/clocks_final
+	  --spef ff=$(FINAL)/$(FLOW_TOP).spef --out $(CHECKS)/clocks_final
 
 # report clock-pin slew at TT and SS with sign-off's extraction, after make signoff
+SLEW_SIGNOFF ?= build/signoff/full
+
 clock-slew:
-	bash scripts/report_clock_slew.sh $(FINAL)/$(FLOW_TOP).odb build/signoff/full/parasitics build/checks/clock_slew
+	bash scripts/report_clock_slew.sh $(FINAL)/$(FLOW_TOP).odb $(SLEW_SIGNOFF)/parasitics $(CHECKS)/clock_slew
 
 # tabulate each leaf's slew at SS, the clock tree stage's estimate against the sign-off extraction
 leaf-slew:
@@ -110,4 +123,4 @@ own-vt:
 	python3 scripts/check_vt_mix.py $(FINAL)/$(FLOW_TOP).v
 
 own-xprop:
-	bash scripts/check_xprop.sh
+	bash scripts/check_xprop.sh $(OWN_RTL) $(CHECKS)/xprop

@@ -278,3 +278,58 @@ on the block and its flow. Each is fixed in the flow, and each names the run or 
        resistance, so the ECO stage judged slew and hold on lighter wires than sign-off.
      - The flow's extraction takes the platform's via resistance.
      - On R6's database the ECO read the worst leaf at 70.9 ps at TT against sign-off's 71.6 ps.
+
+FP64 minimum and maximum
+------------------------
+
+The change for release 1.2 was reviewed in the same way before it was made, from the requirements, the plan, the
+change and the release 1.1 design. The order key, the integer-path select, the configuration check, word A, the
+invalid-write counter and the clocking of the changed registers were worked through and held. The runs and checks
+named here are those of the ECO's sign-off configuration (``signoff/grouse_crr_eco.toml``) on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-16
+     - serious
+     - INT64 minimum of host -1 (``0xFFFFFFFFFFFFFFFF``) and peer 5. Bits 62:52 are all ones and the fraction is not
+       zero, so a NaN flag that ignores the datatype forced the canonical NaN, and the lane returned
+       ``0x7FF8000000000000`` in place of -1. Every INT64 value from -2\ :sup:`52`\ +1 to -1 has the pattern.
+     - The NaN flags and the order key are qualified by the stage-0 datatype (FP64).
+     - ``test=vectors`` with the INT64 rows of ``minmax_vectors.hex`` (-1, -2\ :sup:`52`\ +1,
+       ``0x7FF0000000000001`` and ``0x7FF0000000000000`` for sum, minimum and maximum), and the random traffic's INT64
+       operations on negative operands
+   * - DR-17
+     - serious
+     - Forcing the NaN into the first candidate register, which also holds the INT64 sum, made that register's fan-in
+       cone the whole 64-bit adder, so the ECO would have copied it and re-placed the sum path of stage 1, the
+       design's tightest.
+     - The canonical NaN loads the second candidate register, which is then taken. The changed registers are the
+       second candidate, its take flag and the stage-1 datatype register of each lane, and the configuration check's
+       register.
+     - The ECO's ``frozen`` and ``goals`` checks (cells added against the copied cones), and the run record's count of
+       copied cells with each lane's worst stage-1 path before and after
+   * - DR-18
+     - minor
+     - Rerunning the clock-slew repair at its 55 ps aim on release 1.1, which reads 56.4 ps at TT on one leaf of lane
+       0, upsized a tree buffer and failed the frozen clock-tree check.
+     - The functional ECO leaves the clock tree alone and judges slew at its 60 ps limit.
+     - The ECO's ``frozen`` check (``clock_tree``) and sign-off's clock-pin slew
+   * - DR-19
+     - minor
+     - The key's control (bit 63 and the datatype) drives 63 XOR gates an operand, so it adds an AND gate and a
+       buffer tree, not one XOR level, and the compare stage's slack in release 1.1 was not known.
+     - The compare stage's slack in release 1.1 was read before the key was chosen over the adder's magnitude compare.
+     - ``eco/scripts/report_stage1.tcl``, before and after, in the run record
+   * - DR-20
+     - minor
+     - The change left out the interface, which said that FP64 supports only the sum, and the model's
+       configuration-valid check.
+     - Both are in the change.
+     - The model's tests, and the configuration writes of ``test=errors`` and ``test=collisions``

@@ -7,6 +7,9 @@ returns the eight reduced beats on the transmit stream. Answers leave in the ord
 page gives what you see at the ports and in the configuration space, and the outcome wherever two packets meet on one
 operation or one resource.
 
+The page describes release 1.2. Release 1.1 differs only in that it has no FP64 minimum or maximum, as the sections
+Configuration write and Arithmetic state.
+
 Ports
 -----
 
@@ -276,15 +279,43 @@ The operation is in ``rx_meta[55:48]``, and the context is in ``rx_data[63:0]``.
      - 0 FP64, 1 INT64
    * - 59:58
      - operator
-     - 0 sum, 1 minimum, 2 maximum (INT64 only)
+     - 0 sum, 1 minimum, 2 maximum
    * - other bits
      - not read
      -
 
 A valid write loads the context (word A), clears the operation's arrival bitmap (word B) and arms the operation. A write
-with any field outside its valid values still loads word A and clears word B, but leaves the operation unarmed, even if
-it was armed before, and counts in the invalid-write counter. FP64 supports only the sum, so an FP64 write with operator
-1 or 2 is invalid. Fields are read back as written, valid or not.
+with any field outside its valid values, or with a datatype and operator that are not valid together, still loads
+word A and clears word B, but leaves the operation unarmed, even if it was armed before, and counts in the invalid-write
+counter. Fields are read back as written, valid or not, in both releases.
+
+.. list-table:: Datatype and operator
+   :header-rows: 1
+
+   * - Datatype
+     - Operator
+     - Release 1.2
+     - Release 1.1
+   * - 0 FP64
+     - 0 sum
+     - valid
+     - valid
+   * - 0 FP64
+     - 1 minimum, 2 maximum
+     - valid
+     - invalid
+   * - 1 INT64
+     - 0 sum, 1 minimum, 2 maximum
+     - valid
+     - valid
+   * - 0 FP64, 1 INT64
+     - 3
+     - invalid
+     - invalid
+
+Release 1.1 supports only the sum for FP64. An FP64 write with operator 1 or 2 is therefore invalid there, so it leaves
+the operation unarmed and counts in the invalid-write counter. In release 1.2 such a write arms the operation and is
+not counted.
 
 Configuration read
 ~~~~~~~~~~~~~~~~~~
@@ -369,12 +400,110 @@ A duplicate keeps its tag and frees it in ring order, with no answer.
 Arithmetic
 ~~~~~~~~~~
 
-FP64 is IEEE 754 binary64 addition with round to nearest, ties to even. Subnormal inputs and results are exact, never
-flushed. A sum of two zeros of opposite sign, and an exact cancellation, gives +0, and the sum of two -0 gives -0. An
-overflow gives infinity of the result's sign. Every NaN result, including infinity minus infinity and any NaN input,
-is the one canonical quiet NaN ``0x7FF8000000000000``. No exception flags are kept.
+In each element, ``a`` is the host element and ``b`` the peer element.
 
-INT64 values are two's complement. The sum wraps modulo 2\ :sup:`64`. Minimum and maximum are signed.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Datatype
+     - Operator
+     - Result
+   * - FP64
+     - sum
+     - IEEE 754 binary64 addition of ``a`` and ``b``
+   * - FP64
+     - minimum
+     - IEEE 754-2019 minimum of ``a`` and ``b`` (section 9.6)
+   * - FP64
+     - maximum
+     - IEEE 754-2019 maximum of ``a`` and ``b`` (section 9.6)
+   * - INT64
+     - sum
+     - ``a + b`` modulo 2\ :sup:`64`
+   * - INT64
+     - minimum
+     - signed minimum of ``a`` and ``b``
+   * - INT64
+     - maximum
+     - signed maximum of ``a`` and ``b``
+
+Every operation takes the same time through the block, so FP64 minimum and maximum have the latency, throughput and
+answer order of the sum.
+
+FP64 sum
+^^^^^^^^
+
+The sum rounds to nearest, ties to even. Subnormal inputs and results are exact, never flushed. A sum of two zeros of
+opposite sign, and an exact cancellation, gives +0, and the sum of two -0 gives -0. An overflow gives infinity of the
+result's sign. Every NaN result, including infinity minus infinity and any NaN input, is the one canonical quiet NaN
+``0x7FF8000000000000``. No exception flags are kept.
+
+FP64 minimum and maximum
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Operands
+     - Minimum
+     - Maximum
+   * - ``a`` or ``b`` is a NaN (quiet or signaling, of either sign)
+     - ``0x7FF8000000000000``
+     - ``0x7FF8000000000000``
+   * - otherwise
+     - the lesser operand, bit for bit
+     - the greater operand, bit for bit
+
+The order is that of IEEE 754-2019. Every finite value lies between -infinity and +infinity, -0 is below +0, and
+subnormals are compared exactly, never flushed. Operands with the same bit pattern give that value. A NaN result is
+the same canonical NaN that the sum returns, and no exception flags are kept.
+
+.. list-table:: Examples
+   :header-rows: 1
+
+   * - ``a``
+     - ``b``
+     - Minimum
+     - Maximum
+   * - ``0x0000000000000000`` (+0)
+     - ``0x8000000000000000`` (-0)
+     - ``0x8000000000000000``
+     - ``0x0000000000000000``
+   * - ``0x8000000000000000`` (-0)
+     - ``0x0000000000000000`` (+0)
+     - ``0x8000000000000000``
+     - ``0x0000000000000000``
+   * - ``0x0000000000000001`` (smallest subnormal)
+     - ``0x0000000000000000`` (+0)
+     - ``0x0000000000000000``
+     - ``0x0000000000000001``
+   * - ``0x8000000000000001`` (-smallest subnormal)
+     - ``0x8000000000000000`` (-0)
+     - ``0x8000000000000001``
+     - ``0x8000000000000000``
+   * - ``0xFFF0000000000000`` (-infinity)
+     - ``0xFFEFFFFFFFFFFFFF`` (most negative finite)
+     - ``0xFFF0000000000000``
+     - ``0xFFEFFFFFFFFFFFFF``
+   * - ``0x7FF0000000000001`` (signaling NaN)
+     - ``0x3FF0000000000000`` (1.0)
+     - ``0x7FF8000000000000``
+     - ``0x7FF8000000000000``
+   * - ``0x3FF0000000000000`` (1.0)
+     - ``0xFFF8000000000000`` (quiet NaN, sign set)
+     - ``0x7FF8000000000000``
+     - ``0x7FF8000000000000``
+
+Release 1.1 has no FP64 minimum or maximum, because it never arms an operation with them (see Configuration write).
+
+INT64
+^^^^^
+
+INT64 values are two's complement. The sum wraps modulo 2\ :sup:`64`, and minimum and maximum are signed. Every bit
+pattern is an integer, so an operand such as -1 (``0xFFFFFFFFFFFFFFFF``), which has the bit pattern of an FP64 NaN,
+is compared and added as -1.
 
 Transmit stream
 ---------------
@@ -448,7 +577,7 @@ request can leave before the request's last operand beat has been received.
      - ``BAD_KIND``
      - the packet's kind is reserved
 
-A result with ``SLVERR`` or ``DECERR`` still carries the sums of the data that the host returned. EXOKAY is taken as
+A result with ``SLVERR`` or ``DECERR`` still carries the results of the data that the host returned. EXOKAY is taken as
 OKAY.
 
 Host read port

@@ -66,7 +66,7 @@ Units
    * - Reduction array
      - ``u_array``
      - core
-     - ``LANES`` lanes of 64 bits (``u_lane_0`` onwards), FP64 add and INT64 sum, minimum and maximum
+     - ``LANES`` lanes of 64 bits (``u_lane_0`` onwards), FP64 and INT64 sum, minimum and maximum
    * - Result packetizer
      - ``u_packetizer``
      - core
@@ -236,10 +236,10 @@ period, with no synchronizer (see Clocks and modes).
 Reduction array
 ---------------
 
-The array has ``LANES`` lanes of 64 bits. Lane ``e`` takes element ``e`` of a beat, and each lane does FP64 addition
-with round to nearest even and INT64 sum, minimum and maximum, as defined in the Grouse-CRR interface, section
-Arithmetic. ``LANES`` may be 2, 3 or 4. Only four lanes reduce one beat per cycle. With fewer lanes a beat takes two
-cycles and the rate halves to 140.8 Gb/s. The block is built with ``LANES`` = 4.
+The array has ``LANES`` lanes of 64 bits. Lane ``e`` takes element ``e`` of a beat, and each lane does the FP64 and
+INT64 sum, minimum and maximum defined in the Grouse-CRR interface, section Arithmetic. ``LANES`` may be 2, 3 or 4.
+Only four lanes reduce one beat per cycle. With fewer lanes a beat takes two cycles and the rate halves to
+140.8 Gb/s. The block is built with ``LANES`` = 4.
 
 The array never stalls, because its input waits for transmit credits (see Flow control and credits). Each lane stage
 has its own clock gate, enabled while a beat is in the stage or entering it.
@@ -250,10 +250,118 @@ is seven cycles deep, and the array is seven cycles deep at four lanes (eight be
 stages measured 631 to 649 ps a stage at SS in a synthesis-only timing run, and the placed design missed setup by
 225 ps in the alignment and add stage, so the adder was cut again. The six stages measure 372 to 415 ps in the same
 run, below the budget of about 560 ps derived in Clocks and modes, which leaves room for placement buffers and wire.
-The INT64 unit computes its result in the first stages and joins the adder's last register, so both datatypes leave
-a lane in the same cycle.
+Stage 0 of a lane is the operand register, which holds the host and peer elements, the operator and the datatype.
+The adder takes stages 1 to 6. The INT64 ALU beside it computes its result in stages 1 and 2 and joins the adder's
+last register, so every operation leaves a lane after seven cycles.
 
+INT64 ALU
+~~~~~~~~~
 
+The INT64 ALU (``u_int64_alu``) forms the 64-bit sum and a signed compare of the two operands from the stage-0
+registers, and loads two candidates and a select flag at stage 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Register
+     - Loaded at stage 1 with
+   * - ``first``
+     - the host operand for operators 1 and 2, the sum otherwise
+   * - ``second``
+     - the canonical NaN ``0x7FF8000000000000`` when either operand is an FP64 NaN, the peer operand otherwise
+   * - ``second_taken``
+     - set when either operand is an FP64 NaN, for a minimum when the host operand is not below the peer operand, and
+       for a maximum when it is below
+
+Stage 2 registers the chosen candidate, which is then delayed to the adder's last register. Because the choice is
+registered a stage after the compare, the compare does not drive 64 multiplexers in the cycle in which it settles.
+
+The same signed compare orders FP64 operands. Each operand ``x`` is first turned into an order key, with ``fp64`` the
+stage-0 datatype::
+
+    key = {x[63], x[62:0] ^ {63{x[63] & fp64}}}
+
+A positive FP64 value keeps its bit pattern, which grows with its magnitude. Inverting bits 62 to 0 of a negative
+value keeps its key negative and reverses the order of the magnitudes, and -0 becomes -1, just below +0 at 0. A signed
+compare of two keys therefore follows IEEE 754 order for every value that is not a NaN, subnormals and infinities
+included. The key is one to one, so equal keys mean equal operands, and the peer operand that is then taken is the
+same value.
+
+.. list-table:: Order keys
+   :header-rows: 1
+
+   * - Value
+     - Bits
+     - Key
+   * - -infinity
+     - ``0xFFF0000000000000``
+     - ``0x800FFFFFFFFFFFFF``
+   * - -smallest subnormal
+     - ``0x8000000000000001``
+     - ``0xFFFFFFFFFFFFFFFE`` (-2)
+   * - -0
+     - ``0x8000000000000000``
+     - ``0xFFFFFFFFFFFFFFFF`` (-1)
+   * - +0
+     - ``0x0000000000000000``
+     - ``0x0000000000000000``
+   * - +infinity
+     - ``0x7FF0000000000000``
+     - ``0x7FF0000000000000``
+
+Each operand also has a NaN flag, set when bits 62 to 52 are all ones and bits 51 to 0 are not zero, whatever the
+sign. Either flag loads the canonical NaN into ``second`` and sets ``second_taken``. The flags and the key are both
+qualified by the stage-0 datatype, because an INT64 operand can have any bit pattern. The INT64 values from
+-2\ :sup:`52` + 1 to -1 (-1 is ``0xFFFFFFFFFFFFFFFF``), and those from ``0x7FF0000000000001`` up, have the pattern of a
+NaN, and an unqualified key would reorder every negative INT64 value. The flags are also set in an FP64 sum, where the
+ALU's result is not selected.
+
+The NaN goes into the second candidate because ``first`` also holds the INT64 sum. Forcing the NaN there would put the
+64-bit adder into the fan-in of a changed register, and the ECO copies whole cones (see Release 1.2 as a functional
+ECO). With the NaN in ``second``, ``first`` and the adder are the same as in release 1.1.
+
+For each operand the key adds to stage 1, ahead of the compare, an AND of bit 63 with the datatype, the buffering of
+that control to 63 XOR gates, and the XOR level itself.
+
+Result select
+~~~~~~~~~~~~~
+
+A one-bit chain (``g_dtype``) runs from stage 0 to stage 5. Stage 0 holds the datatype, which the key and the NaN
+flags need. From stage 1 on the chain carries the integer path, and at the adder's last register (stage 6) the chain's
+stage-5 bit takes the ALU's result in place of the adder's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Datatype
+     - Operator
+     - Integer path
+     - Result
+   * - FP64
+     - 0 sum
+     - clear
+     - FP64 adder
+   * - FP64
+     - 1 minimum, 2 maximum
+     - set
+     - ALU, on the keyed compare, with NaN operands forced to the canonical NaN
+   * - INT64
+     - 0 sum
+     - set
+     - ALU, ``first``
+   * - INT64
+     - 1 minimum, 2 maximum
+     - set
+     - ALU, on the signed compare of the operand bits
+
+The change adds no flip-flop. In each lane it changes the registers ``second[63:0]``, ``second_taken`` and the
+stage-1 chain bit (``g_dtype[1].dtype``), and nothing else.
+
+In release 1.1 the ALU has no datatype input. It compares the operand bits as they are, has no NaN flags, and loads
+``second`` with the peer operand and ``second_taken`` with the compare's choice. The chain carries the datatype through
+every stage, so only INT64 takes the ALU's result. The match unit never arms an FP64 minimum or maximum there, so no
+lane sees one.
 
 Flow control and credits
 ------------------------
@@ -975,3 +1083,36 @@ cover the rest:
 - the clock skew report of each domain, with the port registers' offset from the domain mean,
 - the manufacturability rule check, on the database after the power grid and on the routed database,
 - the floorplan check of utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
+
+Release 1.2 as a functional ECO
+-------------------------------
+
+Release 1.2 adds FP64 minimum and maximum as a functional ECO on the routed database of release 1.1, so that the
+floorplan, the clock tree, the trunk routing and the rule compliance of release 1.1 are kept. Release 1.1's RTL,
+testbench, model, constraints and scripts stay as they are, and ``make`` still rebuilds release 1.1's database and
+signs it off with its own configuration.
+
+The RTL, model and testbench changes are patches in ``eco/patches/``. ``make eco-src`` copies the sources, the
+testbench, the model and the tests to ``build/eco/src`` and applies the patches there, and ``make eco-synth``
+synthesizes the patched copy with the synthesis script of release 1.1. The RTL patch changes the match unit's
+configuration check, which then accepts FP64 with operator 1 or 2, and the lane as described in Reduction array.
+
+The ECO stage works on release 1.1's final database in these steps:
+
+#. Copy the whole fan-in cone of each changed register from the new netlist, found by register name.
+#. Remove the gates left dead.
+#. Place the new cells with every start cell locked.
+#. Route the touched nets incrementally.
+#. Repair setup and hold.
+#. Write the fill and the GDS.
+
+The stage leaves the clock tree alone. It does not rerun the clock-pin slew repair of release 1.1's ECO stage at the
+55 ps aim, because an upsized tree buffer would change the frozen clock tree, and the slew is judged at its 60 ps
+limit. A tree cell that must change is listed as an exception of the frozen table, with its reason.
+
+The ECO has its own sign-off configuration, ``signoff/grouse_crr_eco.toml``, which includes the limits of release 1.1
+unchanged. It uses the patched copy's design and bench, and takes the resynthesized netlist as the synthesis netlist,
+so that equivalence proves the ECO against the new RTL. Its frozen table holds the ports, pins, pin order, outline,
+clock tree and placement to release 1.1's final database, with only the removed cells excepted. Its goals are no start
+cell moved, at most twice as many cells added as the copied cones hold, and a bound on rerouted nets derived from the
+patch. Every other target is that of release 1.1, including rules 1 to 3 at zero on the ECO's final database.

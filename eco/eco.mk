@@ -1,0 +1,122 @@
+# Grouse-CRR functional ECO on release 1.1
+
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_START := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+ECO_NETLIST := $(ECO_BUILD)/synth/$(FLOW_TOP).v
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+.PHONY: eco-src eco-synth eco-cones eco-function eco-repair eco-final eco-gds eco-flow eco-signoff eco-verify
+
+# copy the release 1.1 sources and apply the patches
+eco-src:
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: applying $$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@python3 eco/scripts/eco_design.py --copy $(ECO_SRC) --out $(ECO_DESIGN)
+
+# synthesize the patched RTL with the release 1.1 script
+eco-synth: eco-src flow-kit
+	@mkdir -p $(ECO_BUILD)/synth
+	@$(FLOW_STAMP) run --name "eco synth" --stamp $(ECO_BUILD)/synth/synth.stamp --log $(ECO_BUILD)/synth/synth.log \
+	  --output $(ECO_NETLIST) --output $(ECO_BUILD)/synth/synth.rpt \
+	  --input $(FLOW_DIR)/scripts/synth.tcl --input $(FLOW_KIT)/lib --input $(FLOW_KIT)/map --input $(ECO_DESIGN) \
+	  $(addprefix --input ,$(ECO_RTL)) \
+	  -- env TMPDIR=/tmp FLOW_KIT=$(FLOW_KIT) FLOW_OUT=$(ECO_BUILD)/synth FLOW_TOP=$(FLOW_TOP) FLOW_LANES=4 \
+	     FLOW_ABC_DELAY=$(FLOW_ABC_DELAY) FLOW_ADDER=$(FLOW_ADDER) "FLOW_RTL_FILES=$(ECO_RTL)" \
+	     "FLOW_RTL_INCLUDES=" yosys -c $(FLOW_DIR)/scripts/synth.tcl
+
+# list the changed registers' fan-in cones in the new netlist
+ECO_CONES := $(ECO_BUILD)/cones/cones.json
+
+eco-cones: eco-synth
+	@mkdir -p $(ECO_BUILD)/cones
+	@$(FLOW_STAMP) run --name "eco cones" --stamp $(ECO_BUILD)/cones/cones.stamp --log $(ECO_BUILD)/cones/cones.log \
+	  --output $(ECO_CONES) --output $(ECO_BUILD)/cones/cones.rpt \
+	  --input eco/scripts/eco_cones.py --input eco/changed_registers.txt --input $(ECO_NETLIST) --input $(FLOW_KIT)/lib \
+	  -- bash -c 'set -e; \
+	     yosys -q -p "$(foreach lib,$(sort $(wildcard $(FLOW_KIT)/lib/*_SS_*.lib) $(wildcard $(FLOW_KIT)/lib/fake*.lib)),read_liberty -lib $(lib);) \
+	       read_verilog $(ECO_NETLIST); hierarchy -top $(FLOW_TOP); write_json $(ECO_BUILD)/cones/netlist.json"; \
+	     python3 eco/scripts/eco_cones.py $(ECO_BUILD)/cones/netlist.json --top $(FLOW_TOP) \
+	       --registers eco/changed_registers.txt --out $(ECO_CONES) --report $(ECO_BUILD)/cones/cones.rpt'
+
+# copy the cones into release 1.1's final database, place and route them
+ECO_ENV = FLOW_KIT=$(FLOW_KIT) FLOW_RULES=$(FLOW_RULES) FLOW_TOP=$(FLOW_TOP) FLOW_THREADS=$(FLOW2_THREADS) \
+  FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SCRIPTS=$(abspath $(FLOW_DIR)/scripts) \
+  FLOW_CHECKS=$(abspath scripts) FLOW_GUIDES=$(FLOW2_BUILD)/drt/guides.txt
+
+eco-function: eco-cones flow-final
+	@$(FLOW_STAMP) run --name "eco function" --stamp $(ECO_BUILD)/function/function.stamp \
+	  --log $(ECO_BUILD)/function/function.log --output $(ECO_BUILD)/function/route.odb \
+	  --output $(ECO_BUILD)/function/eco_function.rpt --output $(ECO_BUILD)/function/removed_cells.txt \
+	  --input eco/scripts/eco_function.tcl --input eco/scripts/eco_route.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
+	  --input $(FLOW_DIR)/scripts/eco_trunk.tcl --input $(FLOW_DIR)/scripts/trunk_windows.py --input scripts/check_rules.py \
+	  --input $(ECO_CONES) --input $(ECO_START) --input $(FLOW_RULES) --input $(FLOW2_BUILD)/drt/guides.txt \
+	  -- env $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/function FLOW_IN=$(ECO_START) ECO_CONES=$(ECO_CONES) \
+	     $(FLOW_OPENROAD) eco/scripts/eco_function.tcl
+
+# repair setup and hold on the extracted wires
+eco-repair: eco-function
+	@$(FLOW_STAMP) run --name "eco repair" --stamp $(ECO_BUILD)/repair/repair.stamp \
+	  --log $(ECO_BUILD)/repair/repair.log --output $(ECO_BUILD)/repair/repair.odb \
+	  --output $(ECO_BUILD)/repair/eco_repair.rpt \
+	  --input eco/scripts/eco_repair.tcl --input eco/scripts/eco_route.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
+	  --input $(FLOW_DIR)/scripts/extract.tcl --input $(FLOW_DIR)/scripts/eco_trunk.tcl \
+	  --input $(FLOW_DIR)/scripts/trunk_windows.py --input scripts/check_rules.py \
+	  --input $(ECO_BUILD)/function/route.odb --input $(FLOW_SDC) --input $(FLOW_RULES) --input $(FLOW_KIT)/lib \
+	  --input $(FLOW2_BUILD)/drt/guides.txt \
+	  -- bash -c 'set -e; export $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/repair FLOW_IN=$(ECO_BUILD)/function/route.odb \
+	     FLOW_SPEF=$(ECO_BUILD)/repair/route.spef ECO_HOLD_MARGIN=8; \
+	     $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/extract.tcl; $(FLOW_OPENROAD) eco/scripts/eco_repair.tcl'
+
+# fill and write the final views with the release 1.1 script
+ECO_FINAL := $(ECO_BUILD)/final
+
+eco-final: eco-repair
+	@$(FLOW_STAMP) run --name "eco final" --stamp $(ECO_FINAL)/final.stamp \
+	  --log $(ECO_FINAL)/final.log --output $(ECO_FINAL)/$(FLOW_TOP).odb \
+	  --output $(ECO_FINAL)/$(FLOW_TOP).def --output $(ECO_FINAL)/$(FLOW_TOP).v \
+	  --output $(ECO_FINAL)/$(FLOW_TOP).spef --output $(ECO_FINAL)/final.rpt \
+	  --input $(FLOW_DIR)/scripts/final.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
+	  --input $(ECO_BUILD)/repair/repair.odb \
+	  -- env $(ECO_ENV) FLOW_OUT=$(ECO_FINAL) FLOW_IN=$(ECO_BUILD)/repair/repair.odb \
+	     $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/final.tcl
+
+eco-gds: eco-final
+	@$(FLOW_STAMP) run --name "eco gds" --stamp $(ECO_FINAL)/gds.stamp \
+	  --log $(ECO_FINAL)/gds.log --output $(ECO_FINAL)/$(FLOW_TOP).gds \
+	  --input $(ECO_FINAL)/$(FLOW_TOP).def --input $(FLOW_KIT)/lef \
+	  -- bash -c 'set -eo pipefail; \
+	     python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	       --output $(ECO_FINAL)/klayout.lyt --reference-dir $(abspath $(ECO_FINAL)) \
+	       --lef-files $(abspath $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef) \
+	       $(abspath $(filter-out %tech_1x_201209.lef,$(wildcard $(FLOW_KIT)/lef/*.lef))); \
+	     GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$(FLOW_TOP) \
+	       -rd in_def=$(abspath $(ECO_FINAL)/$(FLOW_TOP).def) -rd in_files="$(FLOW_GDS_CELLS)" \
+	       -rd seal_file="" -rd out_file=$(abspath $(ECO_FINAL)/$(FLOW_TOP).gds) \
+	       -rd tech_file=$(abspath $(ECO_FINAL)/klayout.lyt) -rd layer_map="" \
+	       -r $(FLOW_HOME)/util/def2stream.py'
+
+eco-flow: eco-gds
+
+# judge the ECO's final database with the own checks and its sign-off configuration
+ECO_CONFIG := signoff/grouse_crr_eco.toml
+
+eco-signoff: eco-flow
+	@status=0; \
+	$(MAKE) --no-print-directory run-own-checks FINAL=$(ECO_FINAL) CHECKS=build/checks/eco OWN_RTL=$(ECO_SRC)/rtl \
+	  || status=1; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) --record --out build/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory clock-slew FINAL=$(ECO_FINAL) SLEW_SIGNOFF=build/signoff/eco CHECKS=build/checks/eco \
+	  || status=1; \
+	exit $$status
+
+# judge the patched RTL, model and testbench
+eco-verify: eco-src
+	python3 $(ECO_SRC)/model/test_crr_model.py
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function

@@ -1,0 +1,335 @@
+# Grouse-CRR functional ECO on the release 1.1 database
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
+set_thread_count $::env(FLOW_THREADS)
+package require json
+
+load_checkpoint $::env(FLOW_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $rules/clock_layers.tcl
+source $rules/padding.tcl
+set_global_routing_layer_adjustment M2-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# Return an instance of the start database by its name in the synthesized netlist.
+proc start_instance {name} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in the start database"
+    }
+    return $inst
+}
+
+# snapshot the start placement
+set start [dict create]
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+puts "eco: [dict size $start] instances in the start database"
+
+# track the changes for the incremental global route
+global_route -start_incremental
+
+# read the cones
+set handle [open $::env(ECO_CONES)]
+set cones [json::json2dict [read $handle]]
+close $handle
+
+# find the cones' inputs in the start database
+# Each boundary net of the new netlist is driven by a register, a clock gate or a macro pin that keeps its name. The
+# cone's loads hang on a buffer of their own beside that driver, so that release 1.1's paths from the same register
+# see one added pin. Without it the FP64 adder's stage-1 path from peer[32] in lane 0, the design's tightest, went
+# from +18.2 ps to -19.0 ps at SS after the ECO route, and the resizer could not split the load.
+set nets [dict create]
+set constants [dict create]
+set added {}
+set isolation [$db findMaster BUFx2_ASAP7_75t_L]
+set buffers 0
+dict for {key entry} [dict get $cones boundary] {
+    switch [dict get $entry kind] {
+        pin {
+            set iterm [[start_instance [dict get $entry instance]] findITerm [dict get $entry pin]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: [dict get $entry instance]/[dict get $entry pin] has no net in the start database"
+            }
+            set buffer [odb::dbInst_create $block $isolation eco_input_$buffers]
+            set net [odb::dbNet_create $block eco_input_net_$buffers]
+            incr buffers
+            lappend added $buffer
+            [$buffer findITerm A] connect [$iterm getNet]
+            [$buffer findITerm Y] connect $net
+            dict set nets $key $net
+        }
+        constant {
+            dict set constants $key [dict get $entry value]
+        }
+        default {
+            error "eco: boundary kind [dict get $entry kind] is not handled"
+        }
+    }
+}
+puts "eco: [dict size $nets] cone inputs found in the start database, each behind a new buffer"
+
+# copy the cone cells
+set index 0
+foreach cell [dict get $cones cells] {
+    set master [$db findMaster [dict get $cell type]]
+    if {$master eq "NULL"} {
+        error "eco: no master [dict get $cell type]"
+    }
+    set inst [odb::dbInst_create $block $master eco_cell_$index]
+    incr index
+    lappend added $inst
+    foreach pin [dict get $cell outputs] {
+        set key [dict get $cell connections $pin]
+        dict set nets $key [odb::dbNet_create $block eco_net_[string trimleft $key n]]
+    }
+    dict set cell inst $inst
+    lappend copied $cell
+}
+
+# connect them
+# A constant input gets a tie cell of its own, placed beside its load.
+set ties 0
+set tie_masters [dict create 1 TIEHIx1_ASAP7_75t_L 0 TIELOx1_ASAP7_75t_L]
+proc tie_net {value} {
+    global block db ties tie_masters added
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $tie_masters $value]] eco_tie_$ties]
+    set net [odb::dbNet_create $block eco_tie_net_$ties]
+    incr ties
+    lappend added $inst
+    [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
+    return $net
+}
+foreach cell $copied {
+    set inst [dict get $cell inst]
+    dict for {pin key} [dict get $cell connections] {
+        if {[dict exists $nets $key]} {
+            set net [dict get $nets $key]
+        } elseif {[dict exists $constants $key]} {
+            set net [tie_net [dict get $constants $key]]
+        } else {
+            error "eco: net $key of [dict get $cell name] is neither in the cone nor on its boundary"
+        }
+        [$inst findITerm $pin] connect $net
+    }
+}
+
+# move the changed registers' D pins to the new cones
+set old_nets {}
+foreach register [dict get $cones registers] {
+    set iterm [[start_instance [dict get $register instance]] findITerm D]
+    set key [dict get $register net]
+    if {[dict exists $constants $key]} {
+        set net [tie_net [dict get $constants $key]]
+    } else {
+        set net [dict get $nets $key]
+    }
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+}
+puts "eco: [llength $copied] cells copied, $ties tie cells added, [llength $old_nets] register inputs moved"
+
+# remove the gates that drive nothing now
+# Starting from the registers' old inputs, a combinational cell goes when none of its outputs has a load, and its
+# inputs are looked at in turn. Registers, macros and clock cells stay.
+proc has_load {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+# Nets are held by name, since one can be reached twice and is destroyed the first time.
+set removed {}
+set lost [lsort -unique [lmap net $old_nets {$net getName}]]
+set work $lost
+while {[llength $work]} {
+    set net [$block findNet [lindex $work end]]
+    set work [lrange $work 0 end-1]
+    if {$net eq "NULL" || [has_load $net]} {
+        continue
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set master [$driver getMaster]
+    if {[$master getType] ne "CORE" || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+        continue
+    }
+    set live 0
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_load [$iterm getNet]]} {
+            set live 1
+        }
+    }
+    if {$live} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [[$iterm getNet] getName]
+        }
+    }
+    lappend removed [list [$driver getName] [$master getName]]
+    set outputs [lmap iterm [$driver getITerms] {
+        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    odb::dbInst_destroy $driver
+    foreach output $outputs {
+        odb::dbNet_destroy $output
+    }
+    lappend work {*}$inputs
+    lappend lost {*}$inputs
+}
+puts "eco: [llength $removed] dead cells removed"
+set handle [open $out/removed_cells.txt w]
+foreach entry $removed {
+    puts $handle [join $entry " "]
+}
+close $handle
+global_connect
+save_checkpoint insert
+
+# place each new cell at the mean of its connections
+# Pins on start cells hold still. New cells start where their placed neighbours are and move to the mean of all
+# their neighbours, twenty times over, so that each cone spreads between its registers.
+set position [dict create]
+set neighbours [dict create]
+foreach inst $added {
+    set list {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend list [$other getInst]
+            }
+        }
+    }
+    dict set neighbours $inst [lsort -unique $list]
+}
+proc fixed_point {inst} {
+    global start
+    if {![dict exists $start [$inst getName]]} {
+        return {}
+    }
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+for {set round 0} {$round < 20} {incr round} {
+    set next [dict create]
+    foreach inst $added {
+        set xs {}
+        set ys {}
+        foreach other [dict get $neighbours $inst] {
+            set point [fixed_point $other]
+            if {![llength $point] && [dict exists $position $other]} {
+                set point [dict get $position $other]
+            }
+            if {[llength $point]} {
+                lappend xs [lindex $point 0]
+                lappend ys [lindex $point 1]
+            }
+        }
+        if {[llength $xs]} {
+            dict set next $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        } elseif {[dict exists $position $inst]} {
+            dict set next $inst [dict get $position $inst]
+        }
+    }
+    set position $next
+}
+foreach inst $added {
+    if {![dict exists $position $inst]} {
+        error "eco: [$inst getName] has no placed neighbour"
+    }
+    lassign [dict get $position $inst] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# legalize the new cells with every start cell locked
+# The fill comes out first and goes back in at the final stage.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [dict get $start $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr moved
+        puts "eco: WARNING start cell $name moved or changed"
+    }
+}
+puts "eco: [llength $added] new cells placed, $moved start cells moved"
+save_checkpoint place
+global_route -end_incremental -verbose
+
+# route the touched nets
+# They are the nets of every new cell, and the nets that lost a load, whose old wires still reach it. The trunk nets
+# keep their wires.
+set touched [dict create]
+foreach name [lsort -unique $lost] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+lassign [route_touched [dict values $touched] function] attempts rerouted violations
+save_checkpoint route
+
+# repair the trunk nets with pieces below M6
+lassign [repair_trunks $out/route.odb] pieces pieces_after
+
+# write the summary
+set handle [open $out/eco_function.rpt w]
+puts $handle "cells_copied [llength $copied]"
+puts $handle "input_buffers_added $buffers"
+puts $handle "tie_cells_added $ties"
+puts $handle "cells_removed [llength $removed]"
+puts $handle "start_cells_moved $moved"
+puts $handle "register_inputs_moved [llength $old_nets]"
+puts $handle "nets_touched [dict size $touched]"
+puts $handle "nets_rerouted $rerouted"
+puts $handle "route_attempts $attempts"
+puts $handle "router_violations $violations"
+puts $handle "trunk_pieces_routed $pieces"
+puts $handle "trunk_pieces_repaired $pieces_after"
+close $handle

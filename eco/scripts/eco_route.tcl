@@ -1,0 +1,132 @@
+# Grouse-CRR ECO routing steps
+
+# Remove the wires of the given nets, and route the design again until the router stops on no untouched net.
+# DRT-1231 names a pin (instance/terminal or PIN/port) that lost its access point beside a new cell, and the
+# connectivity check ahead of DRT-0206 names nets that cannot be joined to their old wires. Those nets lose their
+# wires too, and the route runs again. Returns {attempts rerouted violations}.
+proc route_touched {nets label} {
+    global out
+    set block [ord::get_db_block]
+    set rerouted 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    puts "eco: $label, [llength $nets] touched nets lose their wires"
+    set attempt 0
+    while 1 {
+        incr attempt
+        set log $out/${label}_route_$attempt.log
+        set report $out/${label}_violations.rpt
+        # tee takes the command as one word and substitutes nothing in it, so the paths are put in here.
+        set failed [catch {tee -file $log "detailed_route -output_drc $report -or_seed 1 -verbose 1"} error]
+        if {!$failed} {
+            break
+        }
+        set handle [open $log]
+        set messages [read $handle]
+        close $handle
+        set blamed {}
+        foreach line [split $messages \n] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                if {[string match PIN/* $pin]} {
+                    set bterm [$block findBTerm [string range $pin 4 end]]
+                    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                        lappend blamed [$bterm getNet]
+                    }
+                } else {
+                    set split [string last / $pin]
+                    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+                    if {$inst ne "NULL"} {
+                        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+                        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                            lappend blamed [$iterm getNet]
+                        }
+                    }
+                }
+            } elseif {[regexp {DRT-\d+\].*\m[Nn]et (\S+)} $line -> name]} {
+                set net [$block findNet [string trimright $name ".,:"]]
+                if {$net ne "NULL"} {
+                    lappend blamed $net
+                }
+            }
+        }
+        set blamed [lsort -unique $blamed]
+        if {$attempt >= 4 || ![llength $blamed]} {
+            error "eco: detailed route failed on attempt $attempt: $error"
+        }
+        foreach net $blamed {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+        puts "eco: attempt $attempt stopped on [llength $blamed] nets; their wires removed, routing again"
+    }
+    set handle [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+
+    # every net with two pins or more must have wires
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    puts "eco: $label route, $violations violations and $unrouted unrouted nets after $attempt attempts,\
+        $rerouted nets rerouted"
+    if {$unrouted > 0} {
+        error "eco: $unrouted nets have no wires after the $label route"
+    }
+    return [list $attempt $rerouted $violations]
+}
+
+# Return the rule check's trunk pieces of a database as {count nets}.
+proc trunk_pieces {database log} {
+    global rules
+    catch {exec openroad -exit -no_init -python $::env(FLOW_CHECKS)/check_rules.py $database \
+        --rules $rules/rules.json --show 100000 > $log 2>@ stderr}
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^rule 1: count (\d+) } $text -> count]} {
+        error "eco: no rule 1 count in $log"
+    }
+    set nets [lsort -unique [lmap {line name} [regexp -all -inline -line {^rule 1:   (\S+): } $text] {set name}]]
+    return [list $count $nets]
+}
+
+# Count rule 1 on a routed database and reroute the trunk nets with pieces below M6 by the trunk reroute.
+# The result is kept only if it has fewer pieces and no router violation. Returns {before after}.
+proc repair_trunks {database} {
+    global out
+    lassign [trunk_pieces $database $out/rules_routed.log] pieces trunk_nets
+    puts "eco: rule 1 counts $pieces pieces of trunk wiring below M6 on [llength $trunk_nets] nets"
+    if {$pieces == 0} {
+        return [list 0 0]
+    }
+    set handle [open $out/trunk_reroute.txt w]
+    puts $handle [join $trunk_nets \n]
+    close $handle
+    file copy -force $::env(FLOW_GUIDES) $out/guides.txt
+    exec env FLOW_IN=$database openroad -exit -no_init $::env(FLOW_SCRIPTS)/eco_trunk.tcl \
+        > $out/eco_trunk.log 2>@ stderr
+    lassign [trunk_pieces $out/eco_trunk.odb $out/rules_trunk.log] after
+    set handle [open $out/eco_trunk.rpt]
+    set markers [lindex [regexp -inline -line {^trunk_reroute_violations (\d+)} [read $handle]] 1]
+    close $handle
+    puts "eco: rule 1 counts $after pieces after the trunk reroute, with $markers router violations"
+    if {$after < $pieces && $markers == 0} {
+        file copy -force $out/eco_trunk.odb $database
+        puts "eco: the rerouted trunks are kept"
+        return [list $pieces $after]
+    }
+    puts "eco: the rerouted trunks are dropped"
+    return [list $pieces $pieces]
+}
