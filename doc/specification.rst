@@ -1097,22 +1097,49 @@ testbench, the model and the tests to ``build/eco/src`` and applies the patches 
 synthesizes the patched copy with the synthesis script of release 1.1. The RTL patch changes the match unit's
 configuration check, which then accepts FP64 with operator 1 or 2, and the lane as described in Reduction array.
 
-The ECO stage works on release 1.1's final database in these steps:
+The ECO stage (``make eco-flow``) works on release 1.1's final database, and saves a database after each step:
 
-#. Copy the whole fan-in cone of each changed register from the new netlist, found by register name.
-#. Remove the gates left dead.
-#. Place the new cells with every start cell locked.
-#. Route the touched nets incrementally.
-#. Repair setup and hold.
-#. Write the fill and the GDS.
+#. List the fan-in cone of each changed register in the new netlist, back to registers, macros and ports
+   (``eco/scripts/eco_cones.py``, with the register names in ``eco/changed_registers.txt``).
+#. Copy the cone cells into the database, connect their inputs to the nets of the start registers of the same names,
+   and move each changed register's D pin to its new cone.
+#. Remove the gates that then drive nothing, walking back from the registers' old D inputs. Registers, clock cells
+   and macros are never removed.
+#. Place each new cell at the mean of its neighbours, and legalize with every start cell locked.
+#. Route the touched nets (those of every new cell and those that lost a load) incrementally, and reroute any trunk
+   net that then reaches below M6 with the trunk reroute of release 1.1.
+#. Repair setup and hold on the extracted wires, with every start cell and every net without a new pin held. Where a
+   start register's own paths fail setup because of the cone's added loads, the loads are moved behind one new
+   buffer beside the register. The repaired cells are legalized and their nets rerouted as before.
+#. Fill and write the final views with release 1.1's final script, and write the GDS.
 
-The stage leaves the clock tree alone. It does not rerun the clock-pin slew repair of release 1.1's ECO stage at the
-55 ps aim, because an upsized tree buffer would change the frozen clock tree, and the slew is judged at its 60 ps
-limit. A tree cell that must change is listed as an exception of the frozen table, with its reason.
+The patch changes 265 registers (64 second-candidate bits, the take flag and the stage-1 datatype register in each
+lane, and the match unit's configuration check). Their cones hold 2,413 cells with 541 inputs: about 600 cells a lane
+and 6 in the match unit. The cone is larger than the 350 cells a lane first estimated, because the synthesized compare
+uses about 125 XNOR gates for the key and about 85 buffers for its control and fanout. Only 43 cells of release 1.1 go
+dead, because most gates of its compare also feed other logic of the lane, which stays.
 
 The ECO has its own sign-off configuration, ``signoff/grouse_crr_eco.toml``, which includes the limits of release 1.1
 unchanged. It uses the patched copy's design and bench, and takes the resynthesized netlist as the synthesis netlist,
 so that equivalence proves the ECO against the new RTL. Its frozen table holds the ports, pins, pin order, outline,
-clock tree and placement to release 1.1's final database, with only the removed cells excepted. Its goals are no start
-cell moved, at most twice as many cells added as the copied cones hold, and a bound on rerouted nets derived from the
-patch. Every other target is that of release 1.1, including rules 1 to 3 at zero on the ECO's final database.
+clock tree and placement to release 1.1's final database, with only the removed cells excepted. Its goals are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - Every start cell stays locked.
+   * - ``cells_added``
+     - 4,826
+     - Twice the 2,413 cells of the copied cones, which leaves room for the repair's buffers and resized cells.
+   * - ``nets_rerouted``
+     - 4,014
+     - The copy touches the output net of each of the 2,413 cone cells, the 541 input nets that gain loads, the old D
+       net of each of the 265 registers, and at most one net for each register that loses a load to a dead gate
+       (3,484 in all). The repair may add a buffer for each changed register, which adds a net and touches one (530
+       more). Every other target is that of release 1.1, including rules 1 to 3 at zero on the ECO's final database.

@@ -8,7 +8,7 @@ ECO_START := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 ECO_NETLIST := $(ECO_BUILD)/synth/$(FLOW_TOP).v
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-cones eco-function eco-repair eco-final eco-gds eco-flow eco-signoff eco-verify
+.PHONY: eco-src eco-synth eco-cones eco-function eco-repair eco-final eco-gds eco-flow eco-signoff eco-verify eco-stage1
 
 # copy the release 1.1 sources and apply the patches
 eco-src:
@@ -114,9 +114,22 @@ eco-signoff: eco-flow
 	signoff run $(ECO_CONFIG) -j $(JOBS) --record --out build/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory clock-slew FINAL=$(ECO_FINAL) SLEW_SIGNOFF=build/signoff/eco CHECKS=build/checks/eco \
 	  || status=1; \
+	$(MAKE) --no-print-directory eco-stage1 || status=1; \
 	exit $$status
 
 # judge the patched RTL, model and testbench
 eco-verify: eco-src
 	python3 $(ECO_SRC)/model/test_crr_model.py
 	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function
+
+# report each lane's worst stage-1 path and take-flag path before and after the ECO
+eco-stage1: eco-flow
+	@mkdir -p $(ECO_BUILD)/stage1
+	@for side in before after; do \
+	  if [ $$side = before ]; then final=$(FINAL); else final=$(ECO_FINAL); fi; \
+	  echo "eco-stage1: $$side, $$final"; \
+	  STAGE_DB=$$final/$(FLOW_TOP).odb STAGE_SPEF=$$final/$(FLOW_TOP).spef STAGE_KIT=$(FLOW_KIT) STAGE_SDC=$(FLOW_SDC) \
+	    STAGE_REPORT=$(ECO_BUILD)/stage1/$$side.txt openroad -no_init -exit eco/scripts/report_stage1.tcl \
+	    > $(ECO_BUILD)/stage1/$$side.log 2>&1 || exit 1; \
+	  grep -q "slack" $(ECO_BUILD)/stage1/$$side.txt || { echo "eco-stage1: no paths in $$side.txt"; exit 1; }; \
+	done

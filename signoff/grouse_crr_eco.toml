@@ -122,3 +122,17 @@ except = [
 reason = """The excepted cells are the gates and hold buffers that fed only the changed registers' old D inputs in release \
 1.1. The ECO moves those inputs to the copied cones, so the cells drive nothing and are removed (eco/scripts/eco_function.tcl \
 lists them in removed_cells.txt)."""
+
+# ECO goals, derived in the specification (Release 1.2 as a functional ECO)
+# The cones of the 265 changed registers hold 2,413 cells with 541 inputs.
+[[goal]]
+figure = "cells_added"
+max = 4826
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4014

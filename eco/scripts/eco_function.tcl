@@ -38,15 +38,9 @@ set cones [json::json2dict [read $handle]]
 close $handle
 
 # find the cones' inputs in the start database
-# Each boundary net of the new netlist is driven by a register, a clock gate or a macro pin that keeps its name. The
-# cone's loads hang on a buffer of their own beside that driver, so that release 1.1's paths from the same register
-# see one added pin. Without it the FP64 adder's stage-1 path from peer[32] in lane 0, the design's tightest, went
-# from +18.2 ps to -19.0 ps at SS after the ECO route, and the resizer could not split the load.
+# Each boundary net of the new netlist is driven by a register, a clock gate or a macro pin that keeps its name.
 set nets [dict create]
 set constants [dict create]
-set added {}
-set isolation [$db findMaster BUFx2_ASAP7_75t_L]
-set buffers 0
 dict for {key entry} [dict get $cones boundary] {
     switch [dict get $entry kind] {
         pin {
@@ -54,13 +48,7 @@ dict for {key entry} [dict get $cones boundary] {
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 error "eco: [dict get $entry instance]/[dict get $entry pin] has no net in the start database"
             }
-            set buffer [odb::dbInst_create $block $isolation eco_input_$buffers]
-            set net [odb::dbNet_create $block eco_input_net_$buffers]
-            incr buffers
-            lappend added $buffer
-            [$buffer findITerm A] connect [$iterm getNet]
-            [$buffer findITerm Y] connect $net
-            dict set nets $key $net
+            dict set nets $key [$iterm getNet]
         }
         constant {
             dict set constants $key [dict get $entry value]
@@ -70,10 +58,11 @@ dict for {key entry} [dict get $cones boundary] {
         }
     }
 }
-puts "eco: [dict size $nets] cone inputs found in the start database, each behind a new buffer"
+puts "eco: [dict size $nets] cone inputs found in the start database"
 
 # copy the cone cells
 set index 0
+set added {}
 foreach cell [dict get $cones cells] {
     set master [$db findMaster [dict get $cell type]]
     if {$master eq "NULL"} {
@@ -321,7 +310,6 @@ lassign [repair_trunks $out/route.odb] pieces pieces_after
 # write the summary
 set handle [open $out/eco_function.rpt w]
 puts $handle "cells_copied [llength $copied]"
-puts $handle "input_buffers_added $buffers"
 puts $handle "tie_cells_added $ties"
 puts $handle "cells_removed [llength $removed]"
 puts $handle "start_cells_moved $moved"

@@ -3,6 +3,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
 set_thread_count $::env(FLOW_THREADS)
+package require json
 
 # read the slow and fast views
 define_corners ss ff
@@ -88,11 +89,50 @@ puts "eco: [dict size $start] start cells and $held_nets nets held, $new_cells n
 
 # repair the new paths
 set repaired 0
+set splits 0
 set markers 0
 set rerouted 0
 if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_MARGIN)} {
     global_route -start_incremental
     if {min($ss_setup, $ff_setup) < 0} {
+        repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+    }
+
+    # split the cone's loads off start registers whose own paths still fail setup
+    # The copied cones load the output nets of the operand registers, and the resizer cannot buffer them off a held
+    # driver (RSZ-0075). A buffer next to the register then takes every load on a new cell, so that the register's
+    # start paths see one added pin.
+    tee -quiet -variable violations {report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format json}
+    set sources [lsort -unique [lmap check [dict get [json::json2dict $violations] checks] {dict get $check startpoint}]]
+    foreach source $sources {
+        set split [string last / $source]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $source 0 [expr {$split - 1}]]]]
+        if {$inst eq "NULL" || ![dict exists $start [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm [string range $source [expr {$split + 1}] end]] getNet]
+        set cone_loads {}
+        set start_loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match eco_* [[$iterm getInst] getName]]} {
+                lappend cone_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            } else {
+                incr start_loads
+            }
+        }
+        if {![llength $cone_loads] || !$start_loads} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [sta::find_net [$net getName]] -load_pins $cone_loads \
+            -buffer_name eco_split_$splits -net_name eco_split_net_$splits
+        puts "eco: [llength $cone_loads] cone loads of $source moved behind eco_split_$splits"
+        incr splits
+    }
+    if {$splits} {
+        timing_summary "after $splits load splits"
         repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
     }
     if {min($ss_hold, $ff_hold) < $::env(ECO_HOLD_MARGIN)} {
@@ -157,6 +197,7 @@ set handle [open $out/eco_repair.rpt w]
 foreach name {ss_setup ss_hold ff_setup ff_hold} value $before {
     puts $handle [format "routed_%s_wns_ps %.1f" $name $value]
 }
+puts $handle "load_splits $splits"
 puts $handle "repair_cells_added $repaired"
 puts $handle "repair_nets_rerouted $rerouted"
 puts $handle "router_violations $markers"

@@ -3,7 +3,8 @@
 # Remove the wires of the given nets, and route the design again until the router stops on no untouched net.
 # DRT-1231 names a pin (instance/terminal or PIN/port) that lost its access point beside a new cell, and the
 # connectivity check ahead of DRT-0206 names nets that cannot be joined to their old wires. Those nets lose their
-# wires too, and the route runs again. Returns {attempts rerouted violations}.
+# wires too, and the route runs again, as it does for the nets that markers name when the router ends with markers,
+# up to four attempts in all. Returns {attempts rerouted violations}.
 proc route_touched {nets label} {
     global out
     set block [ord::get_db_block]
@@ -22,13 +23,31 @@ proc route_touched {nets label} {
         set report $out/${label}_violations.rpt
         # tee takes the command as one word and substitutes nothing in it, so the paths are put in here.
         set failed [catch {tee -file $log "detailed_route -output_drc $report -or_seed 1 -verbose 1"} error]
-        if {!$failed} {
-            break
-        }
-        set handle [open $log]
-        set messages [read $handle]
-        close $handle
         set blamed {}
+        if {!$failed} {
+            # take the nets that the router's markers name, with their wires, into another attempt
+            set handle [open $report]
+            set markers [read $handle]
+            close $handle
+            if {![regexp -all -line {^\s*violation type:} $markers]} {
+                break
+            }
+            foreach name [lsort -unique [regexp -all -inline {net:\S+} $markers]] {
+                set net [$block findNet [string range $name 4 end]]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                    lappend blamed $net
+                }
+            }
+            if {$attempt >= 4 || ![llength $blamed]} {
+                break
+            }
+        }
+        set messages ""
+        if {$failed} {
+            set handle [open $log]
+            set messages [read $handle]
+            close $handle
+        }
         foreach line [split $messages \n] {
             if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
                 if {[string match PIN/* $pin]} {
@@ -54,7 +73,7 @@ proc route_touched {nets label} {
             }
         }
         set blamed [lsort -unique $blamed]
-        if {$attempt >= 4 || ![llength $blamed]} {
+        if {$failed && ($attempt >= 4 || ![llength $blamed])} {
             error "eco: detailed route failed on attempt $attempt: $error"
         }
         foreach net $blamed {
@@ -63,7 +82,8 @@ proc route_touched {nets label} {
                 incr rerouted
             }
         }
-        puts "eco: attempt $attempt stopped on [llength $blamed] nets; their wires removed, routing again"
+        puts "eco: attempt $attempt [expr {$failed ? "stopped on" : "left markers on"}] [llength $blamed] nets;\
+            their wires removed, routing again"
     }
     set handle [open $report]
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
