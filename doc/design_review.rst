@@ -222,8 +222,8 @@ pass.
 Findings of the closure work
 ----------------------------
 
-Reading the whole sign-off runs (R3 for CL-1 to CL-4, R6 for CL-5 to CL-8) and their flow gave eight more findings
-on the block and its flow. Each is fixed in the flow, and each names the run or check that now shows it.
+Reading the whole sign-off runs (R3 for CL-1 to CL-4, R6 for CL-5 to CL-8, R8 for CL-9 to CL-11) and their flow gave
+eleven more findings on the block and its flow. Each is fixed in the flow, and each names the run or check that now shows it.
 
 .. list-table::
    :header-rows: 1
@@ -270,14 +270,33 @@ on the block and its flow. Each is fixed in the flow, and each names the run or 
    * - CL-7
      - The hand-off's Liberty models carried none of the block's derates on their setup and hold arcs, and read up to
        39.7 ps more slack at the inputs than flat timing.
-     - The input checks come from a model written from derated delays; the integration notes give the chip its hold
-       margin at the outputs, whose single late clock-to-output arc remains.
-     - ``make handoff-derate-one`` and ``model_check.rpt``; run R7: inputs within 0.5 ps of flat timing at every corner, outputs' hold up to +19.2 ps at SS.
+     - The input checks come from a model written from derated delays, and a second model per corner, read with
+       ``read_liberty -min``, has clock-to-output arcs from early delays.
+     - ``make handoff-model-check``, which fails on an optimistic row; on R7's database inputs within 0.5 ps of flat
+       timing and every output within 0.001 ps at every corner (up to +19.2 ps at SS with the late arcs alone).
    * - CL-8
      - The flow's extraction counted every via as a short, because the technology LEF gives the cut layers no
        resistance, so the ECO stage judged slew and hold on lighter wires than sign-off.
      - The flow's extraction takes the platform's via resistance.
      - On R6's database the ECO read the worst leaf at 70.9 ps at TT against sign-off's 71.6 ps.
+   * - CL-9
+     - The functional ECO's cones loaded the operand registers' output nets, and the FP64 adder's stage-1 path from
+       ``peer[32]`` of lane 0, at +18.2 ps in release 1.1, read -19.0 ps at SS. The resizer cannot split a load off
+       a held driver (RSZ-0075).
+     - Where a start register's own paths still fail setup after the resizer, the ECO's repair moves the cone's loads
+       behind one new buffer beside it. A buffer on every cone input (541) stalled detailed routing at 557 markers.
+     - Run R8: one register split, setup +1.1 ps at SS on estimated wires before the repair's route.
+   * - CL-10
+     - Rerouting only the repair's few nets left a scan-enable pin without access beside a new buffer (DRT-1231), and
+       once that net was rerouted, 170 markers that further attempts on the marked nets did not clear.
+     - The repair reroutes the nets of every cell that the ECO added, together, as the copy's own route does.
+     - Run R8's repair stage.
+   * - CL-11
+     - The hold repair left scan SI pins under its 8 ps margin because the resizer rolled back every buffer it put on
+       them, by a slew guard that compares its own estimate of the edited net with the extracted slew, and the
+       rollback left those nets without wires in the session, which then read them at -10 to 0 ps.
+     - Not fixed in a release. A buffer in front of each such pin before the repair let the repair keep its buffers.
+     - Trial on R7's routed database: FF hold +3.7 to +8.0 ps, setup unchanged at +18.2 ps.
 
 FP64 minimum and maximum
 ------------------------

@@ -8,9 +8,11 @@ Grouse-CRR interface, and the floorplan, clocks and power grid in the Grouse-CRR
 Hand-off views
 --------------
 
-``make handoff`` writes every view of the block into ``build/handoff/`` from the final database of ``make signoff``,
-and a ``MANIFEST`` there names each file, the script that wrote it, and the commit and sign-off record of the
-database. It starts no flow stage.
+``make handoff`` writes every view of release 1.2 into ``build/eco/handoff/`` from the functional ECO's final
+database, and ``make handoff-1.1`` writes those of release 1.1 into ``build/handoff/`` from release 1.1's final
+database, both after ``make signoff``. A ``MANIFEST`` beside the views names each file, the script that wrote it, and
+the commit and sign-off record of the database. Neither target starts a flow stage. The two releases have the same
+pins and outline. Their abstracts can differ on M6 and M7, which carry the block's own shapes.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,10 @@ database. It starts no flow stage.
        M5 and M8 are covered whole, apart from a spacing-wide window around each pin. M6 and M7 carry the block's
        own shapes only, so the reserved tracks stay open for your crossing nets.
    * - ``grouse_crr_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - The timing model in mode func at each corner, with the clock pins' latency. See Timing model below.
+     - The timing model in mode func at each corner for maximum delays, with the clock pins' latency. See Timing model
+       below.
+   * - ``grouse_crr_ss_min.lib``, ``_tt_min.lib``, ``_ff_min.lib``
+     - The same model with early clock-to-output arcs, read with ``read_liberty -min``.
    * - ``grouse_crr.v``
      - The final netlist without fill, decap and tap cells, for timing.
    * - ``grouse_crr_lvs.v``

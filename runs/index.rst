@@ -145,6 +145,18 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - 52,343
      - 61.1%
      - :doc:`r7-signoff`
+   * - R8
+     - release 1.2 as a functional ECO on R7's final database: 2,413 cone cells copied, 43 removed, one load split
+       (development run, not from an empty folder)
+     - ECO repair route; stopped before fill and sign-off
+     - -25.1 after the copy; +1.1 estimated after repair
+     - not recorded
+     - +4.0 (own extraction, FF)
+     - 0
+     - 0 after the copy; repair route not clean
+     - not measured
+     - not measured
+     - :doc:`r8-eco`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 

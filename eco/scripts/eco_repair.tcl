@@ -57,16 +57,15 @@ lassign $before ss_setup ss_hold ff_setup ff_hold
 # Only the cells that the ECO added may be resized, and new buffers go only on nets that they drive or load, so that
 # the clock tree, the placement and the other paths of release 1.1 stand.
 set start [dict create]
-set routed [dict create]
 set new_cells 0
+set held {}
 foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     if {[string match eco_* [$inst getName]]} {
         incr new_cells
         continue
     }
     dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    set_dont_touch [sta::find_instance [$inst getName]]
+    lappend held [sta::find_instance [$inst getName]]
 }
 set held_nets 0
 foreach net [$block getNets] {
@@ -81,10 +80,11 @@ foreach net [$block getNets] {
         }
     }
     if {!$free} {
-        set_dont_touch [sta::find_net [$net getName]]
+        lappend held [sta::find_net [$net getName]]
         incr held_nets
     }
 }
+set_dont_touch $held
 puts "eco: [dict size $start] start cells and $held_nets nets held, $new_cells new cells free"
 
 # repair the new paths
@@ -157,15 +157,18 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
     check_placement -verbose
     global_connect
 
-    # reroute the nets of every cell that is new since the routed database, or was moved or resized
+    # reroute the nets of every cell that the ECO added, together
+    # Routing only the nets of the repair's cells left the router a scan-enable pin without access beside a new buffer
+    # and, once that net was rerouted, 170 markers that three attempts did not clear. The copy's own route, of all the
+    # new nets at once, ended clean.
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $start $name] && [dict get $start $name] ne $now} {
-            error "eco: start cell $name moved or changed in the repair"
-        }
-        if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+        if {[dict exists $start $name]} {
+            if {[dict get $start $name] ne $now} {
+                error "eco: start cell $name moved or changed in the repair"
+            }
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -176,6 +179,11 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
         }
     }
     global_route -end_incremental -verbose
+
+    # free every cell and net for the router
+    # With release 1.1's nets still held, this route stalled at 8,320 markers, where the copy's own route, with
+    # nothing held, ended clean.
+    unset_dont_touch $held
     set repaired [expr {[llength [$block getInsts]] - [dict size $start] - $new_cells}]
     puts "eco: repair added $repaired cells"
     lassign [route_touched [dict values $touched] repair] attempts rerouted markers

@@ -1,11 +1,34 @@
 # Grouse-CRR
 
 Grouse-CRR is the collective reduction responder of an HPC fabric NIC. It takes read-and-reduce requests from one
-network port, each carrying a 256-byte operand segment, reads the matching segment from host memory over AXI4, adds
-the two element by element (FP64 or INT64), and returns the results in request order on a credit-based transmit
-stream. The block, `grouse_crr`, is one flat level on ASAP7 for a 1.1 GHz core clock, with about 43,000 standard cells
-after synthesis and nine SRAM macros, under three manufacturability rules on clock layers, cell padding and reserved
+network port, each carrying a 256-byte operand segment, reads the matching segment from host memory over AXI4,
+reduces the two element by element (sum, minimum or maximum of FP64 or INT64, with FP64 minimum and maximum from
+release 1.2), and returns the results in request order on a credit-based transmit stream. The block, `grouse_crr`, is
+one flat level on ASAP7 for a 1.1 GHz core clock, with about 43,000 standard cells after synthesis (44,369 in
+release 1.2) and nine SRAM macros, under three manufacturability rules on clock layers, cell padding and reserved
 M6/M7 tracks.
+
+## Release 1.2
+
+Release 1.2 adds FP64 minimum and maximum (IEEE 754-2019 order, the canonical NaN for any NaN operand) as a functional
+ECO on release 1.1's final database. Release 1.1's RTL, bench, model, constraints and scripts are unchanged, so that
+`make` still rebuilds and signs off release 1.1. The RTL, model and bench changes are patches in `eco/patches/`, which
+`make eco-src` applies to a copy under `build/eco/src/`. The ECO stage (`make eco-flow`, scripts in `eco/scripts/`)
+synthesizes the patched copy with release 1.1's script, copies the 265 changed registers' fan-in cones (2,413 cells)
+into release 1.1's final database, removes the 43 gates left dead, places the new cells with every start cell locked,
+routes the touched nets, repairs timing on new cells only, and fills and writes the GDS with release 1.1's final
+script. `signoff/grouse_crr_eco.toml` includes the locked limits unchanged, takes the patched copy's design and bench
+and the resynthesized netlist, and holds ports, pins, pin order, outline, clock tree and placement to release 1.1's
+final database in its `[frozen]` table, with goals on cells added, cells moved and nets rerouted. `make signoff`
+runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views from the ECO's database
+(`make handoff-1.1` builds release 1.1's).
+
+**Release 1.2 is not declared yet, and nothing of it is signed off.** Its first development run, R8
+(`runs/r8-eco.rst`), started from R7's database: the patched RTL, model and bench pass lock, design, bench,
+mutants (27 of 30, 18 of 20) and coverage (100%) in the ECO's configuration, the copy of the cones routed with 0
+router violations and rule 1 at 0, and the repair brought setup from -25.1 ps to +1.1 ps at SS on estimated wires.
+The repair's reroute of the ECO's nets has not yet ended clean: it stalled while release 1.1's nets were still held for the resizer, and the stage now frees them before it routes. No ECO database has yet been filled, extracted and judged by `signoff run`, so the own checks and sign-off
+of release 1.2 are open, as is its release run from an empty build folder.
 
 ## Release 1.1
 
@@ -57,14 +80,17 @@ three rules and every margin with its run.
 
 ## Hand-off views
 
-`make handoff`, after `make signoff`, writes the views into `build/handoff/` from the final database: the GDS with
-fill, the LEF abstract (M6 and M7 obstructions from the block's own shapes, checked at 0 shapes on reserved tracks,
-and a copy with M6 covered whole checked to fail), Liberty models in mode func at SS, TT and FF, each written in a
-session of its own, the netlist without and with physical cells, the SPEF of each corner, the SDC of each mode, and a
-`MANIFEST` naming the script, commit and run behind each view. The models' input checks carry the block's derates and
-match flat timing within 0.5 ps; at the outputs they read up to 19.2 ps more hold slack than flat timing (R7), and
-`doc/integration.rst` (Timing model) gives the chip's hold margin per output group. `make handoff-derate-one` writes
-and checks the models without derates. Generated views are never committed.
+`make handoff`, after `make signoff`, writes release 1.2's views into `build/eco/handoff/` from the ECO's final
+database, and `make handoff-1.1` writes release 1.1's into `build/handoff/`: the GDS with fill, the LEF abstract (M6
+and M7 obstructions from the block's own shapes, checked at 0 shapes on reserved tracks, and a copy with M6 covered
+whole checked to fail), Liberty models in mode func at SS, TT and FF, each written in a session of its own, the
+netlist without and with physical cells, the SPEF of each corner, the SDC of each mode, and a `MANIFEST` naming the
+script, commit and run behind each view. Each corner has two models: `grouse_crr_<corner>.lib` for maximum delays and
+`grouse_crr_<corner>_min.lib`, read with `read_liberty -min`, whose clock-to-output arcs come from early delays. The
+input checks carry the block's derates. On release 1.1's database (R7) every output group matches flat timing within
+0.001 ps in setup and hold at every corner, and inputs within 0.5 ps; `make handoff-model-check` fails on any output
+that reads more slack than flat timing. `doc/integration.rst` (Timing model) says how to read them. Generated views
+are never committed.
 
 ## What is closed and what is open
 
@@ -87,24 +113,35 @@ Closed:
   touching pin windows need, each in its own session, global routing that stops on overflow, and an ECO that reroutes
   only the nets it touches, upsizes any leaf driver over 55 ps at TT and reroutes any trunk net left below M6.
 - Clock-pin slew at TT (56.4 ps against 60 ps) and rule 1 (0 pieces), both open in release 1.0.
-- The hand-off views and `make handoff`.
+- The hand-off views, `make handoff` and `make handoff-1.1`, with an early-arc model per corner for hold that matches
+  flat timing at every output.
+- Release 1.2's patches (RTL, model, bench with directed min/max vectors from a generator that does not use the
+  model), its ECO configuration with frozen table and goals, and the ECO stage scripts in `eco/`.
 - The project's own checks, each seen to fail on a bad input: the scan shift simulation through every chain, clock
   skew and port registers per domain, corner and mode, floorplan and scan targets, Vt mix, the three manufacturability
   rules, the abstract's reserved tracks, a four-state reset simulation, and the flow's own stage checks.
 
 Open:
 
-- No `make signoff` from an empty build folder has been run at a commit with the empty `signoff/pending`; R7's
-  `SIGNOFF PASS` is from its second `make signoff`, which re-ran only the checks.
+- Release 1.2: a clean route of the ECO's repair, `make eco-signoff` (the own checks on the ECO's database, `signoff run` on
+  `signoff/grouse_crr_eco.toml`, clock-pin slew and each lane's stage-1 paths), `make handoff` from the ECO's
+  database, and one `make signoff` from an empty build folder that rebuilds release 1.1 and the ECO, then
+  `signoff run --release` on both configurations.
+- The ECO's setup margin is thin: +1.1 ps at SS on estimated wires after the repair, against +18.2 ps in release 1.1,
+  on lane 0's FP64 adder path from `peer[32]`, whose output net the copied cones load.
+- No `make signoff` from an empty build folder at a commit with the empty `signoff/pending` is recorded in `runs/`
+  yet; R7's `SIGNOFF PASS` is from its second `make signoff`, which re-ran only the checks. The release run of 1.2
+  rebuilds release 1.1 that way.
 - Clock-pin slew misses the 55 ps aim by 1.4 ps on two pins of one leaf, 26 by 54 um, that the tree builder made from
   a branch net with few flops (the 60 ps limit is met).
-- Hold at FF is +3.7 ps, non-negative but under the ECO's own 8 ps margin, on scan SI pins; why the repair stopped
-  on them was not found.
-- The timing models are optimistic on hold at the outputs (up to 19.2 ps at SS), so chip timing must keep the margin
-  given in the integration notes or time the block flat.
+- Hold at FF is +3.7 ps in release 1.1, non-negative but under the ECO's own 8 ps margin, on scan SI pins. The cause
+  is now known (`runs/r8-eco.rst`): the resizer inserts a buffer on each such pin and rolls it back by its slew guard,
+  which compares its own estimate of the edited net with the extracted slew before, and each rollback leaves the net
+  without wires in the session, so that the session read those pins at -10 to 0 ps. A buffer put in front of each
+  such pin before the repair gave +8.0 ps at FF on a trial of R7's routed database; no release has it yet.
 - The ECO's trunk reroute has only been tried on R6's database, where it would have been dropped with 67 router
   markers; R7 did not need it.
-- The SS slew report, the leaf slew table and the model comparison are reports, not checks with a limit.
+- The SS slew report and the leaf slew table are reports, not checks with a limit.
 
 ## Documents
 
