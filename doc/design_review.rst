@@ -287,9 +287,11 @@ eleven more findings on the block and its flow. Each is fixed in the flow, and e
        behind one new buffer beside it. A buffer on every cone input (541) stalled detailed routing at 557 markers.
      - Run R8: one register split, setup +1.1 ps at SS on estimated wires before the repair's route.
    * - CL-10
-     - Rerouting only the repair's few nets left a scan-enable pin without access beside a new buffer (DRT-1231), and
-       once that net was rerouted, 170 markers that further attempts on the marked nets did not clear.
-     - The repair reroutes the nets of every cell that the ECO added, together, as the copy's own route does.
+     - A new cell of the repair left a scan-enable pin of ``low_data[124]_reg`` without access (DRT-1231). Once that
+       60-load net was rerouted, the route stalled at 170 markers with the repair's nets, and at 8,320 with every new
+       net, where the copy's own route ended clean.
+     - Open. The stage reroutes every new net together and takes marked nets into further attempts, which did not
+       clear it. Keeping new cells off their neighbours' pins before legalization has not been tried.
      - Run R8's repair stage.
    * - CL-11
      - The hold repair left scan SI pins under its 8 ps margin because the resizer rolled back every buffer it put on

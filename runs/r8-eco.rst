@@ -89,9 +89,12 @@ around the rerouted scan-enable net and the new nets. Taking those 82 nets into 
 markers after the first pass, 363 after three), and that attempt was stopped. The repair stage now reroutes the nets of
 every cell that the ECO added, together, as the function step did when it ended clean. That route (2,956 nets) also
 stopped once on the same DRT-1231 and then read 15,960, 8,824 and 8,320 markers after its first three passes, where
-the function step's read 9,517, 610 and 131. The difference between the two sessions was that the repair session
-still held release 1.1's cells and nets for the resizer (``set_dont_touch``), so the stage now frees every cell and
-net before it routes. That version of the stage had not finished its route when this record was written.
+the function step's read 9,517, 610 and 131. Releasing the resizer's holds (``set_dont_touch`` on release 1.1's
+cells and nets) before the route gave exactly the same 15,960 and 8,824, so the holds are not the cause, and that
+change was taken out again. What the failing routes share is the rerouted scan-enable net of ``low_data[124]_reg``,
+a buffered net with about 60 loads across the core, which the route takes up only because a new cell beside that
+flop left its SE pin without an access point. That is the next thing to remove (keep new cells off the pins of their
+neighbours before legalization, rather than reroute the neighbour's net); it has not been tried.
 
 Hold on scan inputs
 -------------------

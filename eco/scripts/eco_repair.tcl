@@ -158,9 +158,8 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
     global_connect
 
     # reroute the nets of every cell that the ECO added, together
-    # Routing only the nets of the repair's cells left the router a scan-enable pin without access beside a new buffer
-    # and, once that net was rerouted, 170 markers that three attempts did not clear. The copy's own route, of all the
-    # new nets at once, ended clean.
+    # Routing only the repair's nets stalled at 170 markers once a new cell had cut a scan-enable pin's access and that
+    # net was rerouted. This form stalled the same way (run R8), so the pin access is what must be kept.
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -179,11 +178,6 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
         }
     }
     global_route -end_incremental -verbose
-
-    # free every cell and net for the router
-    # With release 1.1's nets still held, this route stalled at 8,320 markers, where the copy's own route, with
-    # nothing held, ended clean.
-    unset_dont_touch $held
     set repaired [expr {[llength [$block getInsts]] - [dict size $start] - $new_cells}]
     puts "eco: repair added $repaired cells"
     lassign [route_touched [dict values $touched] repair] attempts rerouted markers
