@@ -24,11 +24,13 @@ runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views
 (`make handoff-1.1` builds release 1.1's).
 
 **Release 1.2 is not declared yet, and nothing of it is signed off.** Its first development run, R8
-(`runs/r8-eco.rst`), started from R7's database: the patched RTL, model and bench pass lock, design, bench,
-mutants (27 of 30, 18 of 20) and coverage (100%) in the ECO's configuration, the copy of the cones routed with 0
-router violations and rule 1 at 0, and the repair brought setup from -25.1 ps to +1.1 ps at SS on estimated wires.
-The repair's route has not yet ended clean: a new cell beside `low_data[124]_reg` left its scan-enable pin without access, and every route that then took up that 60-load net stalled with markers. No ECO database has yet been filled, extracted and judged by `signoff run`, so the own checks and sign-off
-of release 1.2 are open, as is its release run from an empty build folder.
+(`runs/r8-eco.rst`, scripts of commits 323fb5d to cfda57c), started from R7's database. The patched RTL, model and
+bench pass lock, design, bench, mutants (27 of 30, 18 of 20) and coverage (100%) in the ECO's configuration. The copy
+of the cones routed with 0 router violations and rule 1 at 0, and the repair brought setup from -25.1 ps to +1.1 ps
+at SS on estimated wires. The repair's route has not yet ended clean: a new cell beside `low_data[124]_reg` left its
+scan-enable pin without access, and every route that then took up that 60-load net stalled with markers. No ECO
+database has yet been filled, extracted and judged by `signoff run`, so the own checks and sign-off of release 1.2
+are open, as is its release run from an empty build folder.
 
 ## Release 1.1
 
