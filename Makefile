@@ -64,11 +64,18 @@ FINAL := build/flow/final
 CHECKS ?= build/checks
 OWN_CHECKS = $(CHECKS)/own
 
+# The ECO's stages read only release 1.1's final database, so they run beside release 1.1's checks, with their
+# messages in build/eco/flow.log.
 signoff: flow-final
-	@status=0; \
+	@status=0; mkdir -p $(ECO_BUILD); \
+	echo "signoff: the ECO's stages run beside release 1.1's checks (build/eco/flow.log)"; \
+	$(MAKE) --no-print-directory eco-flow > $(ECO_BUILD)/flow.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-slew || status=1; \
+	if wait $$eco; then echo "signoff: the ECO's stages ended"; \
+	else echo "signoff: the ECO's stages FAILED (see build/eco/flow.log)"; status=1; fi; \
+	grep -E "^(stamp|eco):" $(ECO_BUILD)/flow.log; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 

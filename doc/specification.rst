@@ -1110,7 +1110,9 @@ The ECO stage (``make eco-flow``) works on release 1.1's final database, and sav
    net that then reaches below M6 with the trunk reroute of release 1.1.
 #. Repair setup and hold on the extracted wires, with every start cell and every net without a new pin held. Where a
    start register's own paths fail setup because of the cone's added loads, the loads are moved behind one new
-   buffer beside the register. The repaired cells are legalized and their nets rerouted as before.
+   buffer beside the register. Only the cells that the repair adds or resizes are then legalized, with two free sites
+   on each side and every other cell locked, so that none abuts a placed cell whose pins are already reached; their
+   nets are rerouted as before.
 #. Fill and write the final views with release 1.1's final script, and write the GDS.
 
 The patch changes 265 registers (64 second-candidate bits, the take flag and the stage-1 datatype register in each

@@ -71,7 +71,7 @@ eco-repair: eco-function
 	  --input $(ECO_BUILD)/function/route.odb --input $(FLOW_SDC) --input $(FLOW_RULES) --input $(FLOW_KIT)/lib \
 	  --input $(FLOW2_BUILD)/drt/guides.txt \
 	  -- bash -c 'set -e; export $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/repair FLOW_IN=$(ECO_BUILD)/function/route.odb \
-	     FLOW_SPEF=$(ECO_BUILD)/repair/route.spef ECO_HOLD_MARGIN=8; \
+	     FLOW_SPEF=$(ECO_BUILD)/repair/route.spef ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5; \
 	     $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/extract.tcl; $(FLOW_OPENROAD) eco/scripts/eco_repair.tcl'
 
 # fill and write the final views with the release 1.1 script

@@ -86,6 +86,12 @@ foreach net [$block getNets] {
 }
 set_dont_touch $held
 puts "eco: [dict size $start] start cells and $held_nets nets held, $new_cells new cells free"
+set copied [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} {
+        dict set copied [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+}
 
 # repair the new paths
 set repaired 0
@@ -95,7 +101,7 @@ set rerouted 0
 if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_MARGIN)} {
     global_route -start_incremental
     if {min($ss_setup, $ff_setup) < 0} {
-        repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -repair_tns 100
     }
 
     # split the cone's loads off start registers whose own paths still fail setup
@@ -133,7 +139,7 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
     }
     if {$splits} {
         timing_summary "after $splits load splits"
-        repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -repair_tns 100
     }
     if {min($ss_hold, $ff_hold) < $::env(ECO_HOLD_MARGIN)} {
         unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -141,14 +147,31 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
     }
     timing_summary "after repair, on estimated wires for the new nets"
 
-    # legalize the new and resized cells with every start cell locked
+    # legalize the repair's cells with every other cell locked
+    # Only the cells that the repair added or resized move, with two free sites on each side, so that none of them
+    # abuts a placed cell whose pins the function route reached. Without the gap, a resized cell beside
+    # low_data[124]_reg cut its scan-enable pin's access (DRT-1231), and rerouting that 60-load net left 170 markers
+    # (run R8).
     remove_fillers
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name]} {
+            continue
+        }
+        if {![dict exists $copied $name] || [lindex [dict get $copied $name] 1] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+    }
+    if {[llength $changed]} {
+        set_placement_padding -instances $changed -left 2 -right 2
     }
     detailed_placement
     foreach inst $locked {
@@ -156,10 +179,9 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
     }
     check_placement -verbose
     global_connect
+    puts "eco: [llength $changed] cells added or resized by the repair, placed with every other cell locked"
 
-    # reroute the nets of every cell that the ECO added, together
-    # Routing only the repair's nets stalled at 170 markers once a new cell had cut a scan-enable pin's access and that
-    # net was rerouted. This form stalled the same way (run R8), so the pin access is what must be kept.
+    # reroute the nets of the cells that the repair added, resized or moved
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -168,6 +190,9 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
             if {[dict get $start $name] ne $now} {
                 error "eco: start cell $name moved or changed in the repair"
             }
+            continue
+        }
+        if {[dict exists $copied $name] && [dict get $copied $name] eq $now} {
             continue
         }
         foreach iterm [$inst getITerms] {
