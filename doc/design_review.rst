@@ -222,8 +222,9 @@ pass.
 Findings of the closure work
 ----------------------------
 
-Reading the whole sign-off runs (R3 for CL-1 to CL-4, R6 for CL-5 to CL-8, R8 for CL-9 to CL-11) and their flow gave
-eleven more findings on the block and its flow. Each is fixed in the flow, and each names the run or check that now shows it.
+Reading the whole sign-off runs (R3 for CL-1 to CL-4, R6 for CL-5 to CL-8, R8 for CL-9 to CL-11, R9 for CL-12 and CL-13)
+and their flow gave thirteen more findings on the block and its flow. Each names its fix, or says that it is not fixed, and the run
+or check that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -283,22 +284,42 @@ eleven more findings on the block and its flow. Each is fixed in the flow, and e
      - The functional ECO's cones loaded the operand registers' output nets, and the FP64 adder's stage-1 path from
        ``peer[32]`` of lane 0, at +18.2 ps in release 1.1, read -19.0 ps at SS. The resizer cannot split a load off
        a held driver (RSZ-0075).
-     - Where a start register's own paths still fail setup after the resizer, the ECO's repair moves the cone's loads
-       behind one new buffer beside it. A buffer on every cone input (541) stalled detailed routing at 557 markers.
-     - Run R8: one register split, setup +1.1 ps at SS on estimated wires before the repair's route.
+     - Where a start register's own paths are under 5 ps of setup slack after the resizer, the ECO's repair moves the
+       cone's loads behind one new buffer beside it, and then sizes the new cells for 5 ps of margin. A buffer on
+       every cone input (541) stalled detailed routing at 557 markers.
+     - Run R8: one register split, +1.1 ps at SS on estimated wires. Run R9: three registers split, +6.0 ps at SS on
+       the trial's extraction with estimated wires for the changed nets; the final figures are in its run record.
    * - CL-10
-     - A new cell of the repair left a scan-enable pin of ``low_data[124]_reg`` without access (DRT-1231). Once that
-       60-load net was rerouted, the route stalled at 170 markers with the repair's nets, and at 8,320 with every new
-       net, where the copy's own route ended clean.
-     - Open. The stage reroutes every new net together and takes marked nets into further attempts, which did not
-       clear it. Keeping new cells off their neighbours' pins before legalization has not been tried.
-     - Run R8's repair stage.
+     - A second route after the repair, on the routed cones, stopped on the scan-enable pin of
+       ``low_data[124]_reg`` without an access point (DRT-1231) in every form tried: with the repair's cells padded
+       and every other cell locked, and with every instance's stored pin access cleared. No new cell stands within
+       3 um of that flop. Once that 60-load net was rerouted the route stalled at 170 markers, and at 8,320 with
+       every new net.
+     - The repair is found on a trial of the function stage, routed and extracted, and written as edits, which the
+       function stage's final run applies to the same placed cones before its one route.
+     - Runs R8 and R9; R9's final route is in its run record.
    * - CL-11
      - The hold repair left scan SI pins under its 8 ps margin because the resizer rolled back every buffer it put on
        them, by a slew guard that compares its own estimate of the edited net with the extracted slew, and the
        rollback left those nets without wires in the session, which then read them at -10 to 0 ps.
      - Not fixed in a release. A buffer in front of each such pin before the repair let the repair keep its buffers.
      - Trial on R7's routed database: FF hold +3.7 to +8.0 ps, setup unchanged at +18.2 ps.
+   * - CL-12
+     - The function stage's route with the repair's edits ripped up and rerouted two clock trunk nets near new cells,
+       with 12 pieces below M6 (rule 1), and the trunk reroute still had 44 markers after six passes when it was
+       stopped.
+     - The function stage sets the trunk nets' wires to FIXED before it routes, which the detailed router keeps as
+       they are, and back to ROUTED in the database it writes (``eco/scripts/wire_type.py``, which fails unless only
+       the wire type changed). Holding the trunks as special nets instead crashed the router as it wrote its access
+       points. Holding every routed net FIXED, so that the router could not reroute untouched nets either, stopped on
+       a scan-enable pin without access (DRT-1231) and then still had 3,644 markers after five passes.
+     - Run R9: rule 1 on the ECO's routed and final databases.
+   * - CL-13
+     - The function stage routes every touched net afresh, so its wires differ from the trial's on which the repair
+       was found: setup read +5.4 ps at SS on the trial and -14.7 ps on the final route (lane 3's take flag).
+     - A last stage swaps cells on the worst path from LVT to SLVT of the same size on the routed database, with no
+       cell moved and no wire changed, until setup has 5 ps.
+     - Run R9: the Vt stage's swaps and setup before and after in its run record.
 
 FP64 minimum and maximum
 ------------------------

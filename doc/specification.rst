@@ -1106,19 +1106,27 @@ The ECO stage (``make eco-flow``) works on release 1.1's final database, and sav
 #. Remove the gates that then drive nothing, walking back from the registers' old D inputs. Registers, clock cells
    and macros are never removed.
 #. Place each new cell at the mean of its neighbours, and legalize with every start cell locked.
-#. Route the touched nets (those of every new cell and those that lost a load) incrementally, and reroute any trunk
-   net that then reaches below M6 with the trunk reroute of release 1.1.
-#. Repair setup and hold on the extracted wires, with every start cell and every net without a new pin held. Where a
-   start register's own paths fail setup because of the cone's added loads, the loads are moved behind one new
-   buffer beside the register. Only the cells that the repair adds or resizes are then legalized, with two free sites
-   on each side and every other cell locked, so that none abuts a placed cell whose pins are already reached; their
-   nets are rerouted as before.
+#. Route the touched nets (those of every new cell and those that lost a load) incrementally, with the clock trunk
+   nets' wires set to FIXED, so that the router keeps them, and back to ROUTED afterwards. This first run of the steps
+   above is a trial (``make eco-trial``): its routed database is extracted and timed, and nothing else of it is
+   kept.
+#. Repair setup and hold on the trial's extracted wires (``make eco-repair``), with every start cell and every net
+   without a new pin held. Where a start register's own paths are under 5 ps of setup slack because of the cone's added
+   loads, the loads are moved behind one new buffer beside the register; then the new cells are sized for 5 ps of
+   margin. The repair's changes (new nets and cells, new masters, moved pins) are written as a list of edits.
+#. Copy, remove and place again exactly as in the trial, apply the repair's edits, legalize only the edited cells,
+   with two free sites on each side and every other cell locked, and route the touched nets once
+   (``make eco-function``). Reroute any trunk net that then reaches below M6 with the trunk reroute of release 1.1.
+#. Mend the last setup misses on the routed database (``make eco-vt``): on the worst path, swap a combinational cell
+   from LVT to the SLVT cell of the same size, whose layout differs only in its threshold-voltage layers, new cells
+   before release 1.1's, and time again, until every path has 5 ps of setup slack. A swap that would take a hold path
+   through the cell under 8 ps is undone. No cell moves and no wire changes.
 #. Fill and write the final views with release 1.1's final script, and write the GDS.
 
 The patch changes 265 registers (64 second-candidate bits, the take flag and the stage-1 datatype register in each
-lane, and the match unit's configuration check). Their cones hold 2,413 cells with 541 inputs: about 600 cells a lane
+lane, and the match unit's configuration check). Their cones hold 2,341 cells with 541 inputs: 571 to 598 cells a lane
 and 6 in the match unit. The cone is larger than the 350 cells a lane first estimated, because the synthesized compare
-uses about 125 XNOR gates for the key and about 85 buffers for its control and fanout. Only 43 cells of release 1.1 go
+uses about 125 XNOR gates for the key and about 90 buffers for its control and fanout. Only 43 cells of release 1.1 go
 dead, because most gates of its compare also feed other logic of the lane, which stays.
 
 The ECO has its own sign-off configuration, ``signoff/grouse_crr_eco.toml``, which includes the limits of release 1.1
@@ -1137,11 +1145,11 @@ clock tree and placement to release 1.1's final database, with only the removed 
      - 0
      - Every start cell stays locked.
    * - ``cells_added``
-     - 4,826
-     - Twice the 2,413 cells of the copied cones, which leaves room for the repair's buffers and resized cells.
+     - 4,682
+     - Twice the 2,341 cells of the copied cones, which leaves room for the repair's buffers and resized cells.
    * - ``nets_rerouted``
-     - 4,014
-     - The copy touches the output net of each of the 2,413 cone cells, the 541 input nets that gain loads, the old D
+     - 3,942
+     - The copy touches the output net of each of the 2,341 cone cells, the 541 input nets that gain loads, the old D
        net of each of the 265 registers, and at most one net for each register that loses a load to a dead gate
-       (3,484 in all). The repair may add a buffer for each changed register, which adds a net and touches one (530
+       (3,412 in all). The repair may add a buffer for each changed register, which adds a net and touches one (530
        more). Every other target is that of release 1.1, including rules 1 to 3 at zero on the ECO's final database.

@@ -8,7 +8,7 @@ ECO_START := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 ECO_NETLIST := $(ECO_BUILD)/synth/$(FLOW_TOP).v
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-cones eco-function eco-repair eco-final eco-gds eco-flow eco-signoff eco-verify eco-stage1
+.PHONY: eco-src eco-synth eco-cones eco-trial eco-repair eco-function eco-vt eco-final eco-gds eco-flow eco-signoff eco-verify eco-stage1 eco-si-hold
 
 # copy the release 1.1 sources and apply the patches
 eco-src:
@@ -50,41 +50,65 @@ ECO_ENV = FLOW_KIT=$(FLOW_KIT) FLOW_RULES=$(FLOW_RULES) FLOW_TOP=$(FLOW_TOP) FLO
   FLOW_SDC=$(FLOW_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SCRIPTS=$(abspath $(FLOW_DIR)/scripts) \
   FLOW_CHECKS=$(abspath scripts) FLOW_GUIDES=$(FLOW2_BUILD)/drt/guides.txt
 
-eco-function: eco-cones flow-final
+# The function stage runs twice on the same placed cones: a trial without edits, routed and extracted for the repair,
+# and the final run, which applies the repair's edits before its one route.
+ECO_FUNCTION_INPUTS = --input eco/scripts/eco_function.tcl --input eco/scripts/eco_route.tcl \
+  --input eco/scripts/trunk_nets.py --input eco/scripts/wire_type.py \
+  $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
+  --input $(FLOW_DIR)/scripts/eco_trunk.tcl --input $(FLOW_DIR)/scripts/trunk_windows.py --input scripts/check_rules.py \
+  --input $(ECO_CONES) --input $(ECO_START) --input $(FLOW_RULES) --input $(FLOW2_BUILD)/drt/guides.txt
+
+eco-trial: eco-cones flow-final
+	@$(FLOW_STAMP) run --name "eco trial" --stamp $(ECO_BUILD)/trial/trial.stamp \
+	  --log $(ECO_BUILD)/trial/trial.log --output $(ECO_BUILD)/trial/route.odb \
+	  --output $(ECO_BUILD)/trial/eco_function.rpt $(ECO_FUNCTION_INPUTS) \
+	  -- env $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/trial FLOW_IN=$(ECO_START) ECO_CONES=$(ECO_CONES) ECO_EDITS= \
+	     $(FLOW_OPENROAD) eco/scripts/eco_function.tcl
+
+# repair setup and hold on the trial's extracted wires, and write the changes as edits
+eco-repair: eco-trial
+	@$(FLOW_STAMP) run --name "eco repair" --stamp $(ECO_BUILD)/repair/repair.stamp \
+	  --log $(ECO_BUILD)/repair/repair.log --output $(ECO_BUILD)/repair/edits.tcl \
+	  --output $(ECO_BUILD)/repair/eco_repair.rpt \
+	  --input eco/scripts/eco_repair.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
+	  --input $(FLOW_DIR)/scripts/extract.tcl --input $(ECO_BUILD)/trial/route.odb --input $(FLOW_SDC) \
+	  --input $(FLOW_RULES) --input $(FLOW_KIT)/lib \
+	  -- bash -c 'set -e; export $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/repair FLOW_IN=$(ECO_BUILD)/trial/route.odb \
+	     FLOW_SPEF=$(ECO_BUILD)/repair/route.spef ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5; \
+	     $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/extract.tcl; $(FLOW_OPENROAD) eco/scripts/eco_repair.tcl'
+
+# copy, place and repair the cones again, and route them once
+eco-function: eco-repair
 	@$(FLOW_STAMP) run --name "eco function" --stamp $(ECO_BUILD)/function/function.stamp \
 	  --log $(ECO_BUILD)/function/function.log --output $(ECO_BUILD)/function/route.odb \
 	  --output $(ECO_BUILD)/function/eco_function.rpt --output $(ECO_BUILD)/function/removed_cells.txt \
-	  --input eco/scripts/eco_function.tcl --input eco/scripts/eco_route.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
-	  --input $(FLOW_DIR)/scripts/eco_trunk.tcl --input $(FLOW_DIR)/scripts/trunk_windows.py --input scripts/check_rules.py \
-	  --input $(ECO_CONES) --input $(ECO_START) --input $(FLOW_RULES) --input $(FLOW2_BUILD)/drt/guides.txt \
+	  $(ECO_FUNCTION_INPUTS) --input $(ECO_BUILD)/repair/edits.tcl \
 	  -- env $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/function FLOW_IN=$(ECO_START) ECO_CONES=$(ECO_CONES) \
-	     $(FLOW_OPENROAD) eco/scripts/eco_function.tcl
+	     ECO_EDITS=$(ECO_BUILD)/repair/edits.tcl $(FLOW_OPENROAD) eco/scripts/eco_function.tcl
 
-# repair setup and hold on the extracted wires
-eco-repair: eco-function
-	@$(FLOW_STAMP) run --name "eco repair" --stamp $(ECO_BUILD)/repair/repair.stamp \
-	  --log $(ECO_BUILD)/repair/repair.log --output $(ECO_BUILD)/repair/repair.odb \
-	  --output $(ECO_BUILD)/repair/eco_repair.rpt \
-	  --input eco/scripts/eco_repair.tcl --input eco/scripts/eco_route.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
-	  --input $(FLOW_DIR)/scripts/extract.tcl --input $(FLOW_DIR)/scripts/eco_trunk.tcl \
-	  --input $(FLOW_DIR)/scripts/trunk_windows.py --input scripts/check_rules.py \
-	  --input $(ECO_BUILD)/function/route.odb --input $(FLOW_SDC) --input $(FLOW_RULES) --input $(FLOW_KIT)/lib \
-	  --input $(FLOW2_BUILD)/drt/guides.txt \
-	  -- bash -c 'set -e; export $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/repair FLOW_IN=$(ECO_BUILD)/function/route.odb \
-	     FLOW_SPEF=$(ECO_BUILD)/repair/route.spef ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5; \
-	     $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/extract.tcl; $(FLOW_OPENROAD) eco/scripts/eco_repair.tcl'
+# mend the last setup misses on the routed database by Vt swaps of like size
+eco-vt: eco-function
+	@$(FLOW_STAMP) run --name "eco vt" --stamp $(ECO_BUILD)/vt/vt.stamp \
+	  --log $(ECO_BUILD)/vt/vt.log --output $(ECO_BUILD)/vt/vt.odb --output $(ECO_BUILD)/vt/eco_vt.rpt \
+	  --input eco/scripts/eco_vt.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
+	  --input $(FLOW_DIR)/scripts/extract.tcl --input $(ECO_BUILD)/function/route.odb --input $(ECO_BUILD)/repair/edits.tcl \
+	  --input $(FLOW_SDC) --input $(FLOW_RULES) --input $(FLOW_KIT)/lib \
+	  -- bash -c 'set -e; export $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/vt FLOW_IN=$(ECO_BUILD)/function/route.odb \
+	     FLOW_SPEF=$(ECO_BUILD)/vt/route.spef ECO_EDITS=$(ECO_BUILD)/repair/edits.tcl ECO_VT_MARGIN=5 \
+	     ECO_VT_HOLD_FLOOR=8; \
+	     $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/extract.tcl; $(FLOW_OPENROAD) eco/scripts/eco_vt.tcl'
 
 # fill and write the final views with the release 1.1 script
 ECO_FINAL := $(ECO_BUILD)/final
 
-eco-final: eco-repair
+eco-final: eco-vt
 	@$(FLOW_STAMP) run --name "eco final" --stamp $(ECO_FINAL)/final.stamp \
 	  --log $(ECO_FINAL)/final.log --output $(ECO_FINAL)/$(FLOW_TOP).odb \
 	  --output $(ECO_FINAL)/$(FLOW_TOP).def --output $(ECO_FINAL)/$(FLOW_TOP).v \
 	  --output $(ECO_FINAL)/$(FLOW_TOP).spef --output $(ECO_FINAL)/final.rpt \
 	  --input $(FLOW_DIR)/scripts/final.tcl $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
-	  --input $(ECO_BUILD)/repair/repair.odb \
-	  -- env $(ECO_ENV) FLOW_OUT=$(ECO_FINAL) FLOW_IN=$(ECO_BUILD)/repair/repair.odb \
+	  --input $(ECO_BUILD)/vt/vt.odb \
+	  -- env $(ECO_ENV) FLOW_OUT=$(ECO_FINAL) FLOW_IN=$(ECO_BUILD)/vt/vt.odb \
 	     $(FLOW_OPENROAD) $(FLOW_DIR)/scripts/final.tcl
 
 eco-gds: eco-final
@@ -133,3 +157,15 @@ eco-stage1: eco-flow
 	    > $(ECO_BUILD)/stage1/$$side.log 2>&1 || exit 1; \
 	  grep -q "slack" $(ECO_BUILD)/stage1/$$side.txt || { echo "eco-stage1: no paths in $$side.txt"; exit 1; }; \
 	done
+
+# read the hold repair on the ECO's scan inputs again (run record: Hold on scan inputs)
+eco-si-hold: eco-final
+	@mkdir -p $(ECO_BUILD)/si_hold
+	@env $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/si_hold FLOW_IN=$(ECO_FINAL)/$(FLOW_TOP).odb \
+	  FLOW_SPEF=$(ECO_FINAL)/$(FLOW_TOP).spef $(FLOW_OPENROAD) eco/scripts/probe_si_hold.tcl \
+	  > $(ECO_BUILD)/si_hold/probe.log 2>&1 || { echo "eco-si-hold: the probe failed (see $(ECO_BUILD)/si_hold/probe.log)"; exit 1; }
+	@grep "^probe:" $(ECO_BUILD)/si_hold/probe.log
+	@printf 'eco-si-hold: %s hold buffers inserted, %s roll-backs of the journal\n' \
+	  "$$(grep -c 'repair_hold\]  insert' $(ECO_BUILD)/si_hold/probe.log)" \
+	  "$$(grep -c 'journal restore starts' $(ECO_BUILD)/si_hold/probe.log)"
+	@test "$$(grep -c '^probe:' $(ECO_BUILD)/si_hold/probe.log)" = 2 || { echo "eco-si-hold: the probe's figures are missing"; exit 1; }

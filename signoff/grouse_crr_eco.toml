@@ -124,10 +124,10 @@ reason = """The excepted cells are the gates and hold buffers that fed only the 
 lists them in removed_cells.txt)."""
 
 # ECO goals, derived in the specification (Release 1.2 as a functional ECO)
-# The cones of the 265 changed registers hold 2,413 cells with 541 inputs.
+# The cones of the 265 changed registers hold 2,341 cells with 541 inputs.
 [[goal]]
 figure = "cells_added"
-max = 4826
+max = 4682
 
 [[goal]]
 figure = "cells_moved"
@@ -135,4 +135,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4014
+max = 3942

@@ -98,11 +98,25 @@ diff -ruN a/rtl/crr_lane.sv b/rtl/crr_lane.sv
          end else begin : g_next
              always_ff @(posedge stage_clk[k]) begin
                  dtype <= g_dtype[k-1].dtype;
-@@ -98,6 +106,7 @@
+@@ -88,6 +96,13 @@
+     end
+ 
+     // arithmetic
++    // stage-0 datatype for the ALU's order key and NaN flags
++    // A named signal: Icarus Verilog held a port expression that reads a generate block's register at X, which the
++    // four-state reset simulation then saw on tx_data.
++    logic fp64;
++
++    assign fp64 = g_dtype[0].dtype == DTYPE_FP64;
++
+     logic [63:0] int_result;
+ 
+     // The INT64 result is delayed one stage less than the adder, whose last register it shares.
+@@ -98,6 +113,7 @@
          .operand_a (host),
          .operand_b (peer),
          .operation (operation),
-+        .fp64      (g_dtype[0].dtype == DTYPE_FP64),
++        .fp64      (fp64),
          .result    (int_result)
      );
  

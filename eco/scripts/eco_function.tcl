@@ -5,7 +5,17 @@ source [file join [file dirname [info script]] eco_route.tcl]
 set_thread_count $::env(FLOW_THREADS)
 package require json
 
-load_checkpoint $::env(FLOW_IN)
+# hold the clock trunks
+# The detailed router leaves a net whose wires are FIXED as it is, so the trunk nets' wires are FIXED for this stage's
+# route and ROUTED again in the database it writes (DR-18: the clock tree is not changed). Without this, the route with
+# the repair's edits ripped up two trunk nets near new cells and left 12 pieces below M6 (rule 1), which the trunk
+# reroute did not clear. Holding every routed net FIXED as well stopped on a scan-enable pin without access (DRT-1231)
+# and then still had 3,644 markers after five passes (run R9).
+exec openroad -exit -no_init -python [file join [file dirname [info script]] trunk_nets.py] $::env(FLOW_IN) \
+    --checks $::env(FLOW_CHECKS) --out $out/trunk_nets.txt >@ stdout 2>@ stderr
+exec openroad -exit -no_init -python [file join [file dirname [info script]] wire_type.py] $::env(FLOW_IN) \
+    --nets $out/trunk_nets.txt --type FIXED --out $out/start.odb --list $out/held_nets.txt >@ stdout 2>@ stderr
+load_checkpoint $out/start.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $rules/clock_layers.tcl
@@ -281,13 +291,100 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $added] new cells placed, $moved start cells moved"
 save_checkpoint place
+
+# apply the timing repair's edits
+# The repair is found on this stage's first run (the trial, without edits), routed and extracted, and written as a
+# list of edits to the same placed cones (eco/scripts/eco_repair.tcl). This run applies them before its one route, so
+# the database is routed once. A second route after the repair, on the routed cones, stopped on an untouched
+# scan-enable pin without an access point (DRT-1231) whatever the repair's placement, and rerouting that net left 170
+# markers (run R8). The copy and its placement are the same in both runs, and an edit that names a missing cell or
+# net stops the stage.
+set edited {}
+proc edit_find {kind name} {
+    global block
+    set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+    if {$object eq "NULL"} {
+        error "eco: the repair's edits name $kind $name, which this run does not have"
+    }
+    return $object
+}
+proc eco_net {name} {
+    global block
+    if {[$block findNet $name] ne "NULL"} {
+        error "eco: the repair's net $name is already in the database"
+    }
+    odb::dbNet_create $block $name
+}
+proc eco_cell {name master x y} {
+    global block db added edited
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco: the repair's cell $name is already in the database"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    lappend edited $inst
+}
+proc eco_master {name master} {
+    global db edited
+    set inst [edit_find cell $name]
+    if {![$inst swapMaster [$db findMaster $master]]} {
+        error "eco: $name could not take $master"
+    }
+    lappend edited $inst
+}
+set edit_nets {}
+proc eco_connect {inst pin net} {
+    global edit_nets
+    set iterm [[edit_find cell $inst] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: $inst has no pin $pin"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        lappend edit_nets [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+    $iterm connect [edit_find net $net]
+    lappend edit_nets $net
+}
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    source $::env(ECO_EDITS)
+    set edited [lsort -unique $edited]
+    puts "eco: [llength $edited] cells added or resized by the repair's edits"
+
+    # legalize them with every other cell locked
+    # Only the edited cells move, with two free sites on each side, so that none abuts a placed cell.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $edited && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -instances [lmap inst $edited {sta::find_instance [$inst getName]}] -left 2 -right 2
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name] && [dict get $start $name] ne \
+                [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            error "eco: start cell $name moved or changed by the repair's edits"
+        }
+    }
+    save_checkpoint repaired
+}
 global_route -end_incremental -verbose
 
 # route the touched nets
-# They are the nets of every new cell, and the nets that lost a load, whose old wires still reach it. The trunk nets
-# keep their wires.
+# They are the nets of every new cell (the repair's too), the nets that lost a load, whose old wires still reach it,
+# and the nets whose pins the repair's edits moved. The trunk nets keep their wires.
 set touched [dict create]
-foreach name [lsort -unique $lost] {
+foreach name [lsort -unique [concat $lost $edit_nets]] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         dict set touched $name $net
@@ -303,6 +400,8 @@ foreach inst $added {
 }
 lassign [route_touched [dict values $touched] function] attempts rerouted violations
 save_checkpoint route
+exec openroad -exit -no_init -python [file join [file dirname [info script]] wire_type.py] $out/route.odb \
+    --nets $out/held_nets.txt --type ROUTED --out $out/route.odb >@ stdout 2>@ stderr
 
 # repair the trunk nets with pieces below M6
 lassign [repair_trunks $out/route.odb] pieces pieces_after
@@ -314,6 +413,7 @@ puts $handle "tie_cells_added $ties"
 puts $handle "cells_removed [llength $removed]"
 puts $handle "start_cells_moved $moved"
 puts $handle "register_inputs_moved [llength $old_nets]"
+puts $handle "repair_cells_edited [llength $edited]"
 puts $handle "nets_touched [dict size $touched]"
 puts $handle "nets_rerouted $rerouted"
 puts $handle "route_attempts $attempts"

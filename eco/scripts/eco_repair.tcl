@@ -1,7 +1,10 @@
-# Grouse-CRR timing repair after the functional ECO
+# Grouse-CRR timing repair of the functional ECO
+#
+# Reads the trial run of the function stage, routed and extracted, repairs setup and hold on the new cells, and writes
+# what the repair changed as edits for the function stage's final run, which applies them to the same placed cones
+# before its one route.
 
 source $::env(FLOW_SCRIPTS)/load.tcl
-source [file join [file dirname [info script]] eco_route.tcl]
 set_thread_count $::env(FLOW_THREADS)
 package require json
 
@@ -86,29 +89,39 @@ foreach net [$block getNets] {
 }
 set_dont_touch $held
 puts "eco: [dict size $start] start cells and $held_nets nets held, $new_cells new cells free"
-set copied [dict create]
-foreach inst [$block getInsts] {
-    if {![dict exists $start [$inst getName]]} {
-        dict set copied [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+
+# snapshot the connections, so that the repair's changes can be written as edits
+proc connections {} {
+    set result [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set result [list [$inst getName] [[$iterm getMTerm] getName]] [$net getName]
+            }
+        }
     }
+    return $result
+}
+set before_connections [connections]
+set before_nets [lsort [lmap net [$block getNets] {$net getName}]]
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [[$inst getMaster] getName]
 }
 
 # repair the new paths
-set repaired 0
+set margin $::env(ECO_SETUP_MARGIN)
 set splits 0
-set markers 0
-set rerouted 0
-if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_MARGIN)} {
-    global_route -start_incremental
-    if {min($ss_setup, $ff_setup) < 0} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -repair_tns 100
-    }
+global_route -start_incremental
+if {min($ss_setup, $ff_setup) < $margin} {
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 
-    # split the cone's loads off start registers whose own paths still fail setup
+    # split the cone's loads off start registers whose own paths are still under the setup margin
     # The copied cones load the output nets of the operand registers, and the resizer cannot buffer them off a held
     # driver (RSZ-0075). A buffer next to the register then takes every load on a new cell, so that the register's
     # start paths see one added pin.
-    tee -quiet -variable violations {report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format json}
+    tee -quiet -variable violations "report_checks -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1 -format json"
     set sources [lsort -unique [lmap check [dict get [json::json2dict $violations] checks] {dict get $check startpoint}]]
     foreach source $sources {
         set split [string last / $source]
@@ -123,10 +136,10 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
             if {![$iterm isInputSignal]} {
                 continue
             }
-            if {[string match eco_* [[$iterm getInst] getName]]} {
-                lappend cone_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            } else {
+            if {[dict exists $start [[$iterm getInst] getName]]} {
                 incr start_loads
+            } else {
+                lappend cone_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             }
         }
         if {![llength $cone_loads] || !$start_loads} {
@@ -139,74 +152,22 @@ if {min($ss_setup, $ff_setup) < 0 || min($ss_hold, $ff_hold) < $::env(ECO_HOLD_M
     }
     if {$splits} {
         timing_summary "after $splits load splits"
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -repair_tns 100
+        repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
     }
-    if {min($ss_hold, $ff_hold) < $::env(ECO_HOLD_MARGIN)} {
-        unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-    }
-    timing_summary "after repair, on estimated wires for the new nets"
 
-    # legalize the repair's cells with every other cell locked
-    # Only the cells that the repair added or resized move, with two free sites on each side, so that none of them
-    # abuts a placed cell whose pins the function route reached. Without the gap, a resized cell beside
-    # low_data[124]_reg cut its scan-enable pin's access (DRT-1231), and rerouting that 60-load net left 170 markers
-    # (run R8).
-    remove_fillers
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start $name]} {
-            continue
-        }
-        if {![dict exists $copied $name] || [lindex [dict get $copied $name] 1] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        }
+    # size the new cells for the setup margin
+    # Sizing and Vt swaps only: with a margin, the resizer's rebuffering took up a cone net whose global route it
+    # could not read (RSZ-0074).
+    if {min([sta::worst_slack -max -corner ss], [sta::worst_slack -max -corner ff]) < $margin} {
+        repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+            -skip_buffer_removal -repair_tns 100
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    if {[llength $changed]} {
-        set_placement_padding -instances $changed -left 2 -right 2
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-    puts "eco: [llength $changed] cells added or resized by the repair, placed with every other cell locked"
-
-    # reroute the nets of the cells that the repair added, resized or moved
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $start $name]} {
-            if {[dict get $start $name] ne $now} {
-                error "eco: start cell $name moved or changed in the repair"
-            }
-            continue
-        }
-        if {[dict exists $copied $name] && [dict get $copied $name] eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    global_route -end_incremental -verbose
-    set repaired [expr {[llength [$block getInsts]] - [dict size $start] - $new_cells}]
-    puts "eco: repair added $repaired cells"
-    lassign [route_touched [dict values $touched] repair] attempts rerouted markers
 }
+if {min($ss_hold, $ff_hold) < $::env(ECO_HOLD_MARGIN)} {
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+}
+set after [timing_summary "after repair, on estimated wires for the changed nets"]
 
 # list the hold endpoints under the margin
 file delete $out/hold_under_margin.rpt
@@ -214,20 +175,64 @@ foreach corner {ss ff} {
     report_checks -path_delay min -corner $corner -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 40 -format end \
         >> $out/hold_under_margin.rpt
 }
-save_checkpoint repair
 
-# repair the trunk nets with pieces below M6
-lassign [repair_trunks $out/repair.odb] pieces pieces_after
+# write the edits
+# New nets first, then new cells at the resizer's locations, then new masters, then every pin whose net changed.
+# The repair removes nothing, and a start cell may gain no new master.
+set after_nets [lsort [lmap net [$block getNets] {$net getName}]]
+set new_nets [lmap name $after_nets {expr {$name in $before_nets ? [continue] : $name}}]
+if {[llength $after_nets] - [llength $new_nets] != [llength $before_nets]} {
+    error "eco: the repair removed nets"
+}
+set lines {}
+foreach name $new_nets {
+    lappend lines [list eco_net $name]
+}
+set cells_added 0
+set cells_resized 0
+set after_insts 0
+foreach inst [$block getInsts] {
+    incr after_insts
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before_insts $name]} {
+        lassign [$inst getLocation] x y
+        lappend lines [list eco_cell $name $master $x $y]
+        incr cells_added
+    } elseif {[dict get $before_insts $name] ne $master} {
+        if {[dict exists $start $name]} {
+            error "eco: the repair gave start cell $name a new master"
+        }
+        lappend lines [list eco_master $name $master]
+        incr cells_resized
+    }
+}
+if {$after_insts - $cells_added != [dict size $before_insts]} {
+    error "eco: the repair removed cells"
+}
+set moved_pins 0
+dict for {key net} [connections] {
+    if {![dict exists $before_connections $key] || [dict get $before_connections $key] ne $net} {
+        lappend lines [list eco_connect {*}$key $net]
+        incr moved_pins
+    }
+}
+set handle [open $out/edits.tcl w]
+puts $handle "# Generated by eco/scripts/eco_repair.tcl from the trial run of the function stage. Do not edit."
+puts $handle [join $lines \n]
+close $handle
+puts "eco: repair edits: [llength $new_nets] nets, $cells_added cells added, $cells_resized resized, $moved_pins pins\
+    connected"
 
 # write the summary
 set handle [open $out/eco_repair.rpt w]
-foreach name {ss_setup ss_hold ff_setup ff_hold} value $before {
-    puts $handle [format "routed_%s_wns_ps %.1f" $name $value]
+foreach name {ss_setup ss_hold ff_setup ff_hold} value $before estimate $after {
+    puts $handle [format "trial_%s_wns_ps %.1f" $name $value]
+    puts $handle [format "repaired_%s_wns_ps %.1f" $name $estimate]
 }
 puts $handle "load_splits $splits"
-puts $handle "repair_cells_added $repaired"
-puts $handle "repair_nets_rerouted $rerouted"
-puts $handle "router_violations $markers"
-puts $handle "trunk_pieces_routed $pieces"
-puts $handle "trunk_pieces_repaired $pieces_after"
+puts $handle "repair_nets_added [llength $new_nets]"
+puts $handle "repair_cells_added $cells_added"
+puts $handle "repair_cells_resized $cells_resized"
+puts $handle "repair_pins_connected $moved_pins"
 close $handle
