@@ -157,6 +157,18 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - not measured
      - not measured
      - :doc:`r8-eco`
+   * - R9
+     - release 1.2: repair found on a trial route and applied before one route, clock trunks held FIXED, Vt swaps;
+       RTL patch renamed for the four-state simulation (development run, not from an empty folder)
+     - first judged ECO database (earlier patch); current scripts stopped in the trial's route (DRT-1231)
+     - -14.7 on the judged database; +7.8 after the Vt stage (own extraction)
+     - -59.2
+     - +4.1
+     - 0
+     - 0 router violations; rule 1 at 0; sign-off drc passed
+     - not recorded
+     - not recorded
+     - :doc:`r9-eco`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 

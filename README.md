@@ -4,7 +4,7 @@ Grouse-CRR is the collective reduction responder of an HPC fabric NIC. It takes 
 network port, each carrying a 256-byte operand segment, reads the matching segment from host memory over AXI4,
 reduces the two element by element (sum, minimum or maximum of FP64 or INT64, with FP64 minimum and maximum from
 release 1.2), and returns the results in request order on a credit-based transmit stream. The block, `grouse_crr`, is
-one flat level on ASAP7 for a 1.1 GHz core clock, with about 43,000 standard cells after synthesis (44,369 in
+one flat level on ASAP7 for a 1.1 GHz core clock, with about 43,000 standard cells after synthesis (44,345 in
 release 1.2) and nine SRAM macros, under three manufacturability rules on clock layers, cell padding and reserved
 M6/M7 tracks.
 
@@ -14,23 +14,29 @@ Release 1.2 adds FP64 minimum and maximum (IEEE 754-2019 order, the canonical Na
 ECO on release 1.1's final database. Release 1.1's RTL, bench, model, constraints and scripts are unchanged, so that
 `make` still rebuilds and signs off release 1.1. The RTL, model and bench changes are patches in `eco/patches/`, which
 `make eco-src` applies to a copy under `build/eco/src/`. The ECO stage (`make eco-flow`, scripts in `eco/scripts/`)
-synthesizes the patched copy with release 1.1's script, copies the 265 changed registers' fan-in cones (2,413 cells)
+synthesizes the patched copy with release 1.1's script, copies the 265 changed registers' fan-in cones (2,341 cells)
 into release 1.1's final database, removes the 43 gates left dead, places the new cells with every start cell locked,
-routes the touched nets, repairs timing on new cells only, and fills and writes the GDS with release 1.1's final
-script. `signoff/grouse_crr_eco.toml` includes the locked limits unchanged, takes the patched copy's design and bench
+routes the touched nets with the clock trunks held FIXED as a trial, finds the timing repair on the trial's extracted
+wires, copies and places again and applies the repair before one route, swaps LVT cells on the last failing paths to
+SLVT of the same layout, and fills and writes the GDS with release 1.1's final script. `signoff/grouse_crr_eco.toml` includes the locked limits unchanged, takes the patched copy's design and bench
 and the resynthesized netlist, and holds ports, pins, pin order, outline, clock tree and placement to release 1.1's
 final database in its `[frozen]` table, with goals on cells added, cells moved and nets rerouted. `make signoff`
 runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views from the ECO's database
 (`make handoff-1.1` builds release 1.1's).
 
-**Release 1.2 is not declared yet, and nothing of it is signed off.** Its first development run, R8
-(`runs/r8-eco.rst`, scripts of commits 323fb5d to cfda57c), started from R7's database. The patched RTL, model and
-bench pass lock, design, bench, mutants (27 of 30, 18 of 20) and coverage (100%) in the ECO's configuration. The copy
-of the cones routed with 0 router violations and rule 1 at 0, and the repair brought setup from -25.1 ps to +1.1 ps
-at SS on estimated wires. The repair's route has not yet ended clean: a new cell beside `low_data[124]_reg` left its
-scan-enable pin without access, and every route that then took up that 60-load net stalled with markers. No ECO
-database has yet been filled, extracted and judged by `signoff run`, so the own checks and sign-off of release 1.2
-are open, as is its release run from an empty build folder.
+**Release 1.2 is not declared yet, and nothing of it is signed off.** Its development runs, R8 (`runs/r8-eco.rst`,
+scripts of commits 323fb5d to cfda57c) and R9 (`runs/r9-eco.rst`, scripts of commits d30d431 to dac2248), started from
+R7's database. The patched RTL, model and bench pass lock, design, bench, mutants and coverage in the ECO's
+configuration (`make eco-verify`, part of CI). R9 judged an ECO database for the first time, built with the patch of
+commit d30d431: `signoff run` on `signoff/grouse_crr_eco.toml` passed 27 checks, equivalence, frozen, LVS, DRC and
+routing among them, and failed on setup (-14.7 ps at SS on lane 3's take flag), on the goal of at most 4,014 rerouted
+nets (4,173: the router also rerouted 940 untouched nets beside the new cells) and on the missing record row; the own
+checks passed but the four-state reset simulation, which an Icarus artifact in the RTL patch failed and which passes
+since the patch names the signal. The Vt stage added since took that database's setup to +7.8 ps. With the renamed
+patch the cones are 2,341 cells; its trial route stopped on a scan-enable pin without an access point (DRT-1231), and
+the stage's retry with that net rerouted had not ended when this was written. No ECO database of the current scripts
+has been judged, so the own checks and sign-off of release 1.2 are open, as is its release run from an empty build
+folder.
 
 ## Release 1.1
 
@@ -118,19 +124,23 @@ Closed:
 - The hand-off views, `make handoff` and `make handoff-1.1`, with an early-arc model per corner for hold that matches
   flat timing at every output.
 - Release 1.2's patches (RTL, model, bench with directed min/max vectors from a generator that does not use the
-  model), its ECO configuration with frozen table and goals, and the ECO stage scripts in `eco/`.
+  model), its ECO configuration with frozen table and goals, and the ECO stage scripts in `eco/`: trial, repair as
+  edits, one route with the clock trunks held FIXED, Vt swaps, final views.
 - The project's own checks, each seen to fail on a bad input: the scan shift simulation through every chain, clock
   skew and port registers per domain, corner and mode, floorplan and scan targets, Vt mix, the three manufacturability
   rules, the abstract's reserved tracks, a four-state reset simulation, and the flow's own stage checks.
 
 Open:
 
-- Release 1.2: a clean route of the ECO's repair, `make eco-signoff` (the own checks on the ECO's database, `signoff run` on
-  `signoff/grouse_crr_eco.toml`, clock-pin slew and each lane's stage-1 paths), `make handoff` from the ECO's
-  database, and one `make signoff` from an empty build folder that rebuilds release 1.1 and the ECO, then
-  `signoff run --release` on both configurations.
-- The ECO's setup margin is thin: +1.1 ps at SS on estimated wires after the repair, against +18.2 ps in release 1.1,
-  on lane 0's FP64 adder path from `peer[32]`, whose output net the copied cones load.
+- Release 1.2: an ECO database from the current scripts, routed clean. Its trial route with the renamed patch stopped
+  on `fifo_data[252]_reg/SE` without an access point (DRT-1231), as R8's second route did on `low_data[124]_reg/SE`,
+  and rerouting that 62-load scan-enable net is what stalled R8's route. Then `make eco-signoff` (the own checks on
+  the ECO's database, `signoff run` on `signoff/grouse_crr_eco.toml`, clock-pin slew and each lane's stage-1 paths),
+  `make eco-si-hold`, `make handoff` from the ECO's database, and one `make signoff` from an empty build folder that
+  rebuilds release 1.1 and the ECO, then `signoff run --release` on both configurations.
+- The ECO's goal of at most 3,942 rerouted nets (derived from the patch in the specification) is at risk: on R9's
+  judged database the router rerouted 940 untouched nets beside the new cells, and holding every routed net FIXED
+  stopped on the same kind of pin without access and then stalled.
 - No `make signoff` from an empty build folder at a commit with the empty `signoff/pending` is recorded in `runs/`
   yet; R7's `SIGNOFF PASS` is from its second `make signoff`, which re-ran only the checks. The release run of 1.2
   rebuilds release 1.1 that way.
@@ -168,8 +178,13 @@ and, outside CI, the Debian package `rumur` for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the project's own check tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement and scan stitching, `signoff run --early` on the placed database, the floorplan and scan check, the rule check and the scan shift self-test |
-| `make signoff` | the whole flow to GDS, every own check, then `signoff run signoff/grouse_crr.toml --record`; about 2.5 hours on 8 threads |
-| `make handoff` | the hand-off views into `build/handoff/` from the final database of `make signoff` (GDS, LEF abstract and its reserved-track check, Liberty per corner, netlists, SPEF, SDC, manifest); about 4 minutes |
+| `make signoff` | release 1.1's flow to GDS, every own check and `signoff run signoff/grouse_crr.toml --record`, with the ECO's stages beside the checks, then `make eco-signoff` |
+| `make eco-flow` | release 1.2's ECO on release 1.1's final database, each stage under `build/eco/`: patched sources, synthesis, cones, trial, repair, function, Vt swaps, final views and GDS |
+| `make eco-signoff` | every own check on the ECO's final database, `signoff run signoff/grouse_crr_eco.toml --record`, clock-pin slew and `make eco-stage1` |
+| `make eco-verify` | the patched model's tests and `signoff run signoff/grouse_crr_eco.toml --only lock,design,bench,mutants,coverage` (part of `make ci`) |
+| `make eco-stage1` | each lane's worst stage-1 and take-flag paths at SS, before and after the ECO |
+| `make eco-si-hold` | the hold repair on the ECO's scan inputs, read again with the resizer's journal |
+| `make handoff` | release 1.2's hand-off views into `build/eco/handoff/` from the ECO's final database (GDS, LEF abstract and its reserved-track check, Liberty per corner with an early-arc model for hold, netlists, SPEF, SDC, manifest); `make handoff-1.1` writes release 1.1's into `build/handoff/` |
 | `make clock-slew` | clock-pin slew at TT and SS with sign-off's extraction, after `make signoff` |
 | `make leaf-slew` | each clock leaf's slew at SS, the tree stage's estimate against sign-off's extraction, after `make signoff` |
 | `make flow-final` | the flow to GDS alone, each stage saved under `build/flow/` and `build/flow2/` |
