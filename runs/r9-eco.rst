@@ -124,9 +124,10 @@ With the renamed RTL patch (2,341 cone cells, the same 43 removed cells) and the
 trial's route stopped in its first attempt on ``fifo_data[252]_reg/SE`` without an access point (DRT-1231). No new
 cell stands within 4 um of that flop, and its scan-enable net (62 pins) has no pin on a new cell, so the router reached
 the pin in a worker beside new routing and found its access gone. The stage then rerouted that net in a second
-attempt, which read 13,081 violations after its first pass; that attempt had not ended when this record was written.
-The same stop on the same pin came in the pass that held every routed net FIXED, so holding the nets does not avoid
-it.
+attempt, which read 13,081, 5,226, 4,660, 3,181 and then 2,854 to 2,596 violations over nine passes, where the
+trial's clean routes read about 10,400, 2,800 and a few hundred, and it was stopped. The same stop on the same pin,
+and the same stall, came in the pass that held every routed net FIXED, so holding the nets neither avoids the stop nor
+causes the stall: as in R8, rerouting a scan-enable net of some 60 pins is what the router does not finish.
 
 What was not run
 ----------------
