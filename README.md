@@ -32,11 +32,11 @@ commit d30d431: `signoff run` on `signoff/grouse_crr_eco.toml` passed 27 checks,
 routing among them, and failed on setup (-14.7 ps at SS on lane 3's take flag), on the goal of at most 4,014 rerouted
 nets (4,173: the router also rerouted 940 untouched nets beside the new cells) and on the missing record row; the own
 checks passed but the four-state reset simulation, which an Icarus artifact in the RTL patch failed and which passes
-since the patch names the signal. The Vt stage added since took that database's setup to +7.8 ps. With the renamed
-patch the cones are 2,341 cells; its trial route stopped on a scan-enable pin without an access point (DRT-1231), and
-the stage's retry with that net rerouted stalled at about 2,600 router violations and was stopped. No ECO database of the current scripts
-has been judged, so the own checks and sign-off of release 1.2 are open, as is its release run from an empty build
-folder.
+since the patch names the signal. The Vt stage added since took that database's setup to +7.8 ps. With the renamed patch
+the cones are 2,341 cells; its trial route stopped on a scan-enable pin without an access point (DRT-1231), and the
+stage's retry with that net rerouted stalled at about 2,600 router violations and was stopped. No ECO database of the
+current scripts has been judged, so the own checks and sign-off of release 1.2 are open, as is its release run from an
+empty build folder.
 
 ## Release 1.1
 
@@ -132,12 +132,12 @@ Closed:
 
 Open:
 
-- Release 1.2: an ECO database from the current scripts, routed clean. Its trial route with the renamed patch stopped
-  on `fifo_data[252]_reg/SE` without an access point (DRT-1231), as R8's second route did on `low_data[124]_reg/SE`,
-  and the retry that reroutes that 62-load scan-enable net stalled at about 2,600 violations, as R8's did at 170. Then `make eco-signoff` (the own checks on
-  the ECO's database, `signoff run` on `signoff/grouse_crr_eco.toml`, clock-pin slew and each lane's stage-1 paths),
-  `make eco-si-hold`, `make handoff` from the ECO's database, and one `make signoff` from an empty build folder that
-  rebuilds release 1.1 and the ECO, then `signoff run --release` on both configurations.
+- Release 1.2: an ECO database from the current scripts, routed clean. Its trial route with the renamed patch stopped on
+  `fifo_data[252]_reg/SE` without an access point (DRT-1231), as R8's second route did on `low_data[124]_reg/SE`, and
+  the retry that reroutes that 62-load scan-enable net stalled at about 2,600 violations, as R8's did at 170. Then
+  `make eco-signoff` (the own checks on the ECO's database, `signoff run` on `signoff/grouse_crr_eco.toml`, clock-pin slew and
+  each lane's stage-1 paths), `make eco-si-hold`, `make handoff` from the ECO's database, and one `make signoff` from an
+  empty build folder that rebuilds release 1.1 and the ECO, then `signoff run --release` on both configurations.
 - The ECO's goal of at most 3,942 rerouted nets (derived from the patch in the specification) is at risk: on R9's
   judged database the router rerouted 940 untouched nets beside the new cells, and holding every routed net FIXED
   stopped on the same kind of pin without access and then stalled.
