@@ -296,8 +296,11 @@ or check that shows it.
        3 um of that flop. Once that 60-load net was rerouted the route stalled at 170 markers, and at 8,320 with
        every new net.
      - The repair is found on a trial of the function stage, routed and extracted, and written as edits, which the
-       function stage's final run applies to the same placed cones before its one route.
-     - Runs R8 and R9; R9's final route is in its run record.
+       function stage's final run applies to the same placed cones before its one route. The trial's own route then
+       stopped the same way on ``fifo_data[252]_reg/SE`` with the renamed RTL patch's cones, and did not once the new
+       cells were legalized with one free site on each side; why abutting new cells take a pin's access away is not
+       proven.
+     - Runs R8 and R9 (the trial's route with padded new cells is in R9's run record).
    * - CL-11
      - The hold repair left scan SI pins under its 8 ps margin because the resizer rolled back every buffer it put on
        them, by a slew guard that compares its own estimate of the edited net with the extracted slew, and the

@@ -1105,7 +1105,8 @@ The ECO stage (``make eco-flow``) works on release 1.1's final database, and sav
    and move each changed register's D pin to its new cone.
 #. Remove the gates that then drive nothing, walking back from the registers' old D inputs. Registers, clock cells
    and macros are never removed.
-#. Place each new cell at the mean of its neighbours, and legalize with every start cell locked.
+#. Place each new cell at the mean of its neighbours, and legalize with every start cell locked and one free site on
+   each side of every new cell.
 #. Route the touched nets (those of every new cell and those that lost a load) incrementally, with the clock trunk
    nets' wires set to FIXED, so that the router keeps them, and back to ROUTED afterwards. This first run of the steps
    above is a trial (``make eco-trial``): its routed database is extracted and timed, and nothing else of it is

@@ -129,10 +129,18 @@ trial's clean routes read about 10,400, 2,800 and a few hundred, and it was stop
 and the same stall, came in the pass that held every routed net FIXED, so holding the nets neither avoids the stop nor
 causes the stall: as in R8, rerouting a scan-enable net of some 60 pins is what the router does not finish.
 
+The last pass legalized the new cells with one free site on each side (``set_placement_padding -instances``, the
+rest as commit dac2248). Its trial routed the 3,157 touched nets in one attempt with 0 router violations (9,690,
+2,211, 1,622, 290, 54 and 4 after the first passes) and 0 unrouted nets, and rule 1 counted 0 pieces. That padding is
+now in ``eco/scripts/eco_function.tcl``. Why abutting new cells took the access of a scan-enable pin with no new cell
+within 4 um is not proven; the router chooses access patterns for each row of abutting cells, which new cells join.
+This pass's repair, final route, Vt stage and final views were not reached before this record was written.
+
 What was not run
 ----------------
 
-- No ECO database of the current scripts has been judged: ``make eco-signoff``, ``make eco-si-hold``,
+- No ECO database of the current scripts has been judged, and with them only the trial has been routed:
+  ``make eco-signoff``, ``make eco-si-hold``,
   ``make handoff`` from the ECO's database and ``signoff run --release`` on either configuration are open.
 - The Vt stage was run on the judged database only; the database it wrote was not judged by ``signoff run``.
 - The hold repair on scan inputs was not read again on an ECO database (``make eco-si-hold`` exists for it).

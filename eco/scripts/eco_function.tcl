@@ -276,6 +276,11 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# One free site on each side of every new cell. With new cells abutting release 1.1's cells, the trial's route stopped
+# on a scan-enable pin without an access point (DRT-1231), although no new cell stood within 4 um of that flop, and
+# then stalled rerouting its 62-pin net; with the sites free it did not stop (run R9). The router chooses access
+# patterns for each row of abutting cells, which new cells would join; that this is the cause is not proven.
+set_placement_padding -instances [lmap inst $added {sta::find_instance [$inst getName]}] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -34,7 +34,9 @@ nets (4,173: the router also rerouted 940 untouched nets beside the new cells) a
 checks passed but the four-state reset simulation, which an Icarus artifact in the RTL patch failed and which passes
 since the patch names the signal. The Vt stage added since took that database's setup to +7.8 ps. With the renamed patch
 the cones are 2,341 cells; its trial route stopped on a scan-enable pin without an access point (DRT-1231), and the
-stage's retry with that net rerouted stalled at about 2,600 router violations and was stopped. No ECO database of the
+stage's retry with that net rerouted stalled at about 2,600 router violations and was stopped. With the new cells
+legalized one free site apart, the trial then routed clean in one attempt with rule 1 at 0; the rest of that pass had
+not run when this was written. No ECO database of the
 current scripts has been judged, so the own checks and sign-off of release 1.2 are open, as is its release run from an
 empty build folder.
 
@@ -134,7 +136,9 @@ Open:
 
 - Release 1.2: an ECO database from the current scripts, routed clean. Its trial route with the renamed patch stopped on
   `fifo_data[252]_reg/SE` without an access point (DRT-1231), as R8's second route did on `low_data[124]_reg/SE`, and
-  the retry that reroutes that 62-load scan-enable net stalled at about 2,600 violations, as R8's did at 170. Then
+  the retry that reroutes that 62-load scan-enable net stalled at about 2,600 violations, as R8's did at 170; with the
+  new cells one site apart the trial routed clean, and the final route with the repair's edits is still to be seen.
+  Then
   `make eco-signoff` (the own checks on the ECO's database, `signoff run` on `signoff/grouse_crr_eco.toml`, clock-pin slew and
   each lane's stage-1 paths), `make eco-si-hold`, `make handoff` from the ECO's database, and one `make signoff` from an
   empty build folder that rebuilds release 1.1 and the ECO, then `signoff run --release` on both configurations.
