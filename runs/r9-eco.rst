@@ -134,7 +134,11 @@ rest as commit dac2248). Its trial routed the 3,157 touched nets in one attempt 
 2,211, 1,622, 290, 54 and 4 after the first passes) and 0 unrouted nets, and rule 1 counted 0 pieces. That padding is
 now in ``eco/scripts/eco_function.tcl``. Why abutting new cells took the access of a scan-enable pin with no new cell
 within 4 um is not proven; the router chooses access patterns for each row of abutting cells, which new cells join.
-This pass's repair, final route, Vt stage and final views were not reached before this record was written.
+The padded trial reads setup -45.8 ps at SS on its extraction. Its repair stopped on RSZ-0074 (the resizer's
+rebuffering of a cone-loaded net whose global route it could not read) in its first pass; with buffering left out of
+every resizer pass (``-skip_buffering``, new buffers coming only from the load splits) it took the estimate to -2.0 ps
+with 3 load splits and 9 resized cells. This pass's final route, Vt stage and final views were not reached before this
+record was written.
 
 What was not run
 ----------------

@@ -115,7 +115,7 @@ set margin $::env(ECO_SETUP_MARGIN)
 set splits 0
 global_route -start_incremental
 if {min($ss_setup, $ff_setup) < $margin} {
-    repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -repair_tns 100
 
     # split the cone's loads off start registers whose own paths are still under the setup margin
     # The copied cones load the output nets of the operand registers, and the resizer cannot buffer them off a held
@@ -152,12 +152,13 @@ if {min($ss_setup, $ff_setup) < $margin} {
     }
     if {$splits} {
         timing_summary "after $splits load splits"
-        repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+        repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -repair_tns 100
     }
 
     # size the new cells for the setup margin
-    # Sizing and Vt swaps only: with a margin, the resizer's rebuffering took up a cone net whose global route it
-    # could not read (RSZ-0074).
+    # Every pass sizes and swaps Vt only: the resizer's rebuffering took up cone nets whose global routes it could not
+    # read (RSZ-0074), with a margin in R9's first pass and without one on the padded trial, and new buffers come from
+    # the load splits above.
     if {min([sta::worst_slack -max -corner ss], [sta::worst_slack -max -corner ff]) < $margin} {
         repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
             -skip_buffer_removal -repair_tns 100
