@@ -25,7 +25,7 @@ runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views
 (`make handoff-1.1` builds release 1.1's).
 
 **Release 1.2 is not declared yet, and nothing of it is signed off.** Its development runs, R8 (`runs/r8-eco.rst`,
-scripts of commits 323fb5d to cfda57c) and R9 (`runs/r9-eco.rst`, scripts of commits d30d431 to dac2248), started from
+scripts of commits 323fb5d to cfda57c) and R9 (`runs/r9-eco.rst`, scripts of commits d30d431 to f4c8f7c), started from
 R7's database. The patched RTL, model and bench pass lock, design, bench, mutants and coverage in the ECO's
 configuration (`make eco-verify`, part of CI). R9 judged an ECO database for the first time, built with the patch of
 commit d30d431: `signoff run` on `signoff/grouse_crr_eco.toml` passed 27 checks, equivalence, frozen, LVS, DRC and
@@ -35,8 +35,9 @@ checks passed but the four-state reset simulation, which an Icarus artifact in t
 since the patch names the signal. The Vt stage added since took that database's setup to +7.8 ps. With the renamed patch
 the cones are 2,341 cells; its trial route stopped on a scan-enable pin without an access point (DRT-1231), and the
 stage's retry with that net rerouted stalled at about 2,600 router violations and was stopped. With the new cells
-legalized one free site apart, the trial then routed clean in one attempt with rule 1 at 0; the rest of that pass had
-not run when this was written. No ECO database of the
+legalized one free site apart, the trial then routed clean in one attempt with rule 1 at 0, and its repair, with the
+resizer's buffering left out, reached -2.0 ps on estimated wires; the rest of that pass had not run when this was
+written. No ECO database of the
 current scripts has been judged, so the own checks and sign-off of release 1.2 are open, as is its release run from an
 empty build folder.
 
