@@ -139,6 +139,7 @@ eco-signoff: eco-flow
 	$(MAKE) --no-print-directory clock-slew FINAL=$(ECO_FINAL) SLEW_SIGNOFF=build/signoff/eco CHECKS=build/checks/eco \
 	  || status=1; \
 	$(MAKE) --no-print-directory eco-stage1 || status=1; \
+	$(MAKE) --no-print-directory eco-si-hold || status=1; \
 	exit $$status
 
 # judge the patched RTL, model and testbench
@@ -159,13 +160,22 @@ eco-stage1: eco-flow
 	done
 
 # read the hold repair on the ECO's scan inputs again (run record: Hold on scan inputs)
-eco-si-hold: eco-final
-	@mkdir -p $(ECO_BUILD)/si_hold
-	@env $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/si_hold FLOW_IN=$(ECO_FINAL)/$(FLOW_TOP).odb \
-	  FLOW_SPEF=$(ECO_FINAL)/$(FLOW_TOP).spef $(FLOW_OPENROAD) eco/scripts/probe_si_hold.tcl \
-	  > $(ECO_BUILD)/si_hold/probe.log 2>&1 || { echo "eco-si-hold: the probe failed (see $(ECO_BUILD)/si_hold/probe.log)"; exit 1; }
-	@grep "^probe:" $(ECO_BUILD)/si_hold/probe.log
-	@printf 'eco-si-hold: %s hold buffers inserted, %s roll-backs of the journal\n' \
-	  "$$(grep -c 'repair_hold\]  insert' $(ECO_BUILD)/si_hold/probe.log)" \
-	  "$$(grep -c 'journal restore starts' $(ECO_BUILD)/si_hold/probe.log)"
-	@test "$$(grep -c '^probe:' $(ECO_BUILD)/si_hold/probe.log)" = 2 || { echo "eco-si-hold: the probe's figures are missing"; exit 1; }
+# It reads sign-off's parasitics of the ECO's run, so it follows make eco-signoff or make signoff.
+SI_HOLD_FINAL ?= $(ECO_FINAL)
+SI_HOLD_PARASITICS ?= build/signoff/eco/parasitics
+SI_HOLD_OUT ?= $(ECO_BUILD)/si_hold
+
+eco-si-hold:
+	@for f in $(SI_HOLD_FINAL)/$(FLOW_TOP).odb $(SI_HOLD_PARASITICS)/SS.spef $(SI_HOLD_PARASITICS)/FF.spef; do \
+	  test -s $$f || { echo "eco-si-hold: $$f is missing"; exit 1; }; done
+	@mkdir -p $(SI_HOLD_OUT)
+	@env $(ECO_ENV) FLOW_OUT=$(SI_HOLD_OUT) FLOW_IN=$(SI_HOLD_FINAL)/$(FLOW_TOP).odb \
+	  PROBE_SPEF_SS=$(SI_HOLD_PARASITICS)/SS.spef PROBE_SPEF_FF=$(SI_HOLD_PARASITICS)/FF.spef \
+	  $(FLOW_OPENROAD) eco/scripts/probe_si_hold.tcl \
+	  > $(SI_HOLD_OUT)/probe.log 2>&1 || { echo "eco-si-hold: the probe failed (see $(SI_HOLD_OUT)/probe.log)"; exit 1; }
+	@grep "^probe:" $(SI_HOLD_OUT)/probe.log
+	@printf 'eco-si-hold: %s hold buffers tried, %s roll-backs of the journal, %s buffers kept\n' \
+	  "$$(grep -c 'repair_hold\]  insert ' $(SI_HOLD_OUT)/probe.log)" \
+	  "$$(grep -c 'journal restore starts' $(SI_HOLD_OUT)/probe.log)" \
+	  "$$(awk '/repair_hold\] inserted -?[0-9]+$$/ {n += $$NF} END {print n + 0}' $(SI_HOLD_OUT)/probe.log)"
+	@test "$$(grep -c '^probe:' $(SI_HOLD_OUT)/probe.log)" = 2 || { echo "eco-si-hold: the probe's figures are missing"; exit 1; }

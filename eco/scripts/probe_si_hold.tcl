@@ -1,6 +1,6 @@
 # Grouse-CRR probe of the hold repair on scan inputs
 #
-# Reads a final database with its extraction, lists the scan-input (SI) hold endpoints under the repair's 8 ps margin
+# Reads a final database with sign-off's extraction of each corner, lists the scan-input (SI) hold endpoints under the repair's 8 ps margin
 # at FF, and runs the hold repair on it as the flow does, with the resizer's journal printed, so that its insertions
 # and roll-backs can be counted from the log. Nothing is written back: this reads why the repair leaves these
 # endpoints under the margin.
@@ -26,9 +26,9 @@ source $kit/openroad/setRC.tcl
 source $rules/clock_layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
 estimate_parasitics -placement
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(FLOW_SPEF)
-}
+# each corner's own parasitics, as sign-off reads them: one file for both left fast-corner hold off
+read_spef -corner ss $::env(PROBE_SPEF_SS)
+read_spef -corner ff $::env(PROBE_SPEF_FF)
 
 # list the SI endpoints under the margin at FF
 proc si_endpoints {label} {
@@ -46,11 +46,13 @@ proc si_endpoints {label} {
 }
 si_endpoints "extracted"
 
-# run the flow's hold repair with the journal printed
+# run the flow's hold repair with the journal and each endpoint's attempt printed
+# The resizer re-estimates a changed net from its placement, so an attempt is judged on estimated wires against
+# extracted ones elsewhere.
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_debug_level RSZ journal 1
-set_debug_level RSZ repair_hold 1
+set_debug_level RSZ repair_hold 4
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 set_debug_level RSZ journal 0
 set_debug_level RSZ repair_hold 0
