@@ -10,7 +10,8 @@ package require json
 # route and ROUTED again in the database it writes (DR-18: the clock tree is not changed). Without this, the route with
 # the repair's edits ripped up two trunk nets near new cells and left 12 pieces below M6 (rule 1), which the trunk
 # reroute did not clear. Holding every routed net FIXED as well stopped on a scan-enable pin without access (DRT-1231)
-# and then still had 3,644 markers after five passes (run R9).
+# and then still had 3,644 markers after five passes (run R9); with the new cells a free site apart it still stalled,
+# at 390 markers after seven passes (run R10's development pass).
 exec openroad -exit -no_init -python [file join [file dirname [info script]] trunk_nets.py] $::env(FLOW_IN) \
     --checks $::env(FLOW_CHECKS) --out $out/trunk_nets.txt >@ stdout 2>@ stderr
 exec openroad -exit -no_init -python [file join [file dirname [info script]] wire_type.py] $::env(FLOW_IN) \

@@ -24,22 +24,19 @@ final database in its `[frozen]` table, with goals on cells added, cells moved a
 runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views from the ECO's database
 (`make handoff-1.1` builds release 1.1's).
 
-**Release 1.2 is not declared yet, and nothing of it is signed off.** Its development runs, R8 (`runs/r8-eco.rst`,
-scripts of commits 323fb5d to cfda57c) and R9 (`runs/r9-eco.rst`, scripts of commits d30d431 to f4c8f7c), started from
-R7's database. The patched RTL, model and bench pass lock, design, bench, mutants and coverage in the ECO's
-configuration (`make eco-verify`, part of CI). R9 judged an ECO database for the first time, built with the patch of
-commit d30d431: `signoff run` on `signoff/grouse_crr_eco.toml` passed 27 checks, equivalence, frozen, LVS, DRC and
-routing among them, and failed on setup (-14.7 ps at SS on lane 3's take flag), on the goal of at most 4,014 rerouted
-nets (4,173: the router also rerouted 940 untouched nets beside the new cells) and on the missing record row; the own
-checks passed but the four-state reset simulation, which an Icarus artifact in the RTL patch failed and which passes
-since the patch names the signal. The Vt stage added since took that database's setup to +7.8 ps. With the renamed patch
-the cones are 2,341 cells; its trial route stopped on a scan-enable pin without an access point (DRT-1231), and the
-stage's retry with that net rerouted stalled at about 2,600 router violations and was stopped. With the new cells
-legalized one free site apart, the trial then routed clean in one attempt with rule 1 at 0, and its repair, with the
-resizer's buffering left out, reached -2.0 ps on estimated wires; the rest of that pass had not run when this was
-written. No ECO database of the
-current scripts has been judged, so the own checks and sign-off of release 1.2 are open, as is its release run from an
-empty build folder.
+**Release 1.2 is not signed off: its goal of at most 3,942 rerouted nets is missed**, and stands in
+`signoff/pending` with its best figure (4,005) and cause. The goal, derived from the patch in the specification
+(Release 1.2 as a functional ECO), counts the nets that the copy and the repair touch (3,160); the detailed router
+also reroutes some 830 untouched nets whose pins lie beside the new cells. Three attempts missed it: R9 with the first
+patch (4,173), the new cells legalized one free site apart with the clock trunks held FIXED (4,005), and every
+untouched net held FIXED, where the router stalled at 390 markers after seven passes. Every other check and target
+of the ECO passed on the development pass of R10 (scripts of commit a8a8c98, from R7's database): `signoff run` on
+`signoff/grouse_crr_eco.toml` passed 28 checks, equivalence, frozen, LVS, DRC, routing and slack among them, with
+setup +6.9 ps at SS and hold +4.1 ps at FF, and failed only on that goal and on the record, which a development run
+does not write; the own checks passed on the ECO's database, rules 0, 0 and 0 among them; clock-pin slew read 56.3 ps
+at TT (0 pins over 60 ps). The release run of 1.2, one `make signoff` from an empty build folder, is R10; until its
+record lands, release 1.2 is not declared. The earlier development runs are R8 (`runs/r8-eco.rst`, scripts of commits
+323fb5d to cfda57c) and R9 (`runs/r9-eco.rst`, scripts of commits d30d431 to f4c8f7c).
 
 ## Release 1.1
 
@@ -135,17 +132,12 @@ Closed:
 
 Open:
 
-- Release 1.2: an ECO database from the current scripts, routed clean. Its trial route with the renamed patch stopped on
-  `fifo_data[252]_reg/SE` without an access point (DRT-1231), as R8's second route did on `low_data[124]_reg/SE`, and
-  the retry that reroutes that 62-load scan-enable net stalled at about 2,600 violations, as R8's did at 170; with the
-  new cells one site apart the trial routed clean, and the final route with the repair's edits is still to be seen.
-  Then
-  `make eco-signoff` (the own checks on the ECO's database, `signoff run` on `signoff/grouse_crr_eco.toml`, clock-pin slew and
-  each lane's stage-1 paths), `make eco-si-hold`, `make handoff` from the ECO's database, and one `make signoff` from an
-  empty build folder that rebuilds release 1.1 and the ECO, then `signoff run --release` on both configurations.
-- The ECO's goal of at most 3,942 rerouted nets (derived from the patch in the specification) is at risk: on R9's
-  judged database the router rerouted 940 untouched nets beside the new cells, and holding every routed net FIXED
-  stopped on the same kind of pin without access and then stalled.
+- Release 1.2's goal of at most 3,942 rerouted nets: 4,005 at best, after three attempts (see Release 1.2 and
+  `signoff/pending`). Holding FIXED only the nets whose wires lie clear of the new cells, or placing the new cells on
+  sites that no existing wire crosses, has not been tried.
+- Release 1.2's release run R10 and its record: one `make signoff` from an empty build folder that rebuilds release
+  1.1 and the ECO, then `make handoff` and `signoff run --release` on both configurations. With the pending row,
+  the ECO's configuration is expected to give `SIGNOFF OPEN` and its `--release` run to fail on that row.
 - No `make signoff` from an empty build folder at a commit with the empty `signoff/pending` is recorded in `runs/`
   yet; R7's `SIGNOFF PASS` is from its second `make signoff`, which re-ran only the checks. The release run of 1.2
   rebuilds release 1.1 that way.
@@ -155,7 +147,9 @@ Open:
   is now known (`runs/r8-eco.rst`): the resizer inserts a buffer on each such pin and rolls it back by its slew guard,
   which compares its own estimate of the edited net with the extracted slew before, and each rollback leaves the net
   without wires in the session, so that the session read those pins at -10 to 0 ps. A buffer put in front of each
-  such pin before the repair gave +8.0 ps at FF on a trial of R7's routed database; no release has it yet.
+  such pin before the repair gave +8.0 ps at FF on a trial of R7's routed database; no release has it yet. On the
+  ECO's database of R10's development pass, `make eco-si-hold` read 7 SI endpoints under the margin at FF (worst
+  +4.1 ps); the repair tried 15 buffers and kept none.
 - The ECO's trunk reroute has only been tried on R6's database, where it would have been dropped with 67 router
   markers; R7 did not need it.
 - The SS slew report and the leaf slew table are reports, not checks with a limit.
@@ -185,10 +179,10 @@ and, outside CI, the Debian package `rumur` for the protocol models.
 | `make ci` | the test command: the project's own check tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement and scan stitching, `signoff run --early` on the placed database, the floorplan and scan check, the rule check and the scan shift self-test |
 | `make signoff` | release 1.1's flow to GDS, every own check and `signoff run signoff/grouse_crr.toml --record`, with the ECO's stages beside the checks, then `make eco-signoff` |
 | `make eco-flow` | release 1.2's ECO on release 1.1's final database, each stage under `build/eco/`: patched sources, synthesis, cones, trial, repair, function, Vt swaps, final views and GDS |
-| `make eco-signoff` | every own check on the ECO's final database, `signoff run signoff/grouse_crr_eco.toml --record`, clock-pin slew and `make eco-stage1` |
+| `make eco-signoff` | every own check on the ECO's final database, `signoff run signoff/grouse_crr_eco.toml --record`, clock-pin slew, `make eco-stage1` and `make eco-si-hold` |
 | `make eco-verify` | the patched model's tests and `signoff run signoff/grouse_crr_eco.toml --only lock,design,bench,mutants,coverage` (part of `make ci`) |
 | `make eco-stage1` | each lane's worst stage-1 and take-flag paths at SS, before and after the ECO |
-| `make eco-si-hold` | the hold repair on the ECO's scan inputs, read again with the resizer's journal |
+| `make eco-si-hold` | the hold repair on the ECO's scan inputs, read again on sign-off's SS and FF parasitics with the resizer's journal and each tried buffer |
 | `make handoff` | release 1.2's hand-off views into `build/eco/handoff/` from the ECO's final database (GDS, LEF abstract and its reserved-track check, Liberty per corner with an early-arc model for hold, netlists, SPEF, SDC, manifest); `make handoff-1.1` writes release 1.1's into `build/handoff/` |
 | `make clock-slew` | clock-pin slew at TT and SS with sign-off's extraction, after `make signoff` |
 | `make leaf-slew` | each clock leaf's slew at SS, the tree stage's estimate against sign-off's extraction, after `make signoff` |
