@@ -169,6 +169,18 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - not recorded
      - not recorded
      - :doc:`r9-eco`
+   * - R10
+     - release 1.2's release run: ``make signoff`` from an empty folder at commit 88d7409, rebuilding release 1.1 and
+       running the ECO (new cells a free site apart, trunks held FIXED, Vt stage)
+     - release 1.1 ``SIGNOFF PASS``; release 1.2 ``SIGNOFF OPEN`` (4,005 rerouted nets against the goal of 3,942)
+     - +6.9
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 54,644
+     - 62.1%
+     - :doc:`r10-release`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 

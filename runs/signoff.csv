@@ -15,3 +15,19 @@ grouse_crr,setup_slack_ns,0.018173
 grouse_crr,synth_cells,42841
 grouse_crr,timed_endpoints,48018
 grouse_crr,wire_length_um,347385
+grouse_crr_eco,bench_cycles,3524
+grouse_crr_eco,bench_steady_end_ns,2988.9
+grouse_crr_eco,bench_steady_start_ns,834
+grouse_crr_eco,bench_throughput_gbps,281.63
+grouse_crr_eco,cell_area_um2,8303.08
+grouse_crr_eco,core_area_um2,24807
+grouse_crr_eco,die_area_um2,26195.5
+grouse_crr_eco,excepted_endpoints,0
+grouse_crr_eco,exceptions,2
+grouse_crr_eco,hold_slack_ns,0.00411
+grouse_crr_eco,period_ns,0.909
+grouse_crr_eco,power_mw,107.042
+grouse_crr_eco,setup_slack_ns,0.006915
+grouse_crr_eco,synth_cells,44345
+grouse_crr_eco,timed_endpoints,48018
+grouse_crr_eco,wire_length_um,371419

@@ -24,19 +24,26 @@ final database in its `[frozen]` table, with goals on cells added, cells moved a
 runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views from the ECO's database
 (`make handoff-1.1` builds release 1.1's).
 
-**Release 1.2 is not signed off: its goal of at most 3,942 rerouted nets is missed**, and stands in
-`signoff/pending` with its best figure (4,005) and cause. The goal, derived from the patch in the specification
-(Release 1.2 as a functional ECO), counts the nets that the copy and the repair touch (3,160); the detailed router
-also reroutes some 830 untouched nets whose pins lie beside the new cells. Three attempts missed it: R9 with the first
-patch (4,173), the new cells legalized one free site apart with the clock trunks held FIXED (4,005), and every
-untouched net held FIXED, where the router stalled at 390 markers after seven passes. Every other check and target
-of the ECO passed on the development pass of R10 (scripts of commit a8a8c98, from R7's database): `signoff run` on
-`signoff/grouse_crr_eco.toml` passed 28 checks, equivalence, frozen, LVS, DRC, routing and slack among them, with
-setup +6.9 ps at SS and hold +4.1 ps at FF, and failed only on that goal and on the record, which a development run
-does not write; the own checks passed on the ECO's database, rules 0, 0 and 0 among them; clock-pin slew read 56.3 ps
-at TT (0 pins over 60 ps). The release run of 1.2, one `make signoff` from an empty build folder, is R10; until its
-record lands, release 1.2 is not declared. The earlier development runs are R8 (`runs/r8-eco.rst`, scripts of commits
-323fb5d to cfda57c) and R9 (`runs/r9-eco.rst`, scripts of commits d30d431 to f4c8f7c).
+Release 1.2 is commit 88d7409. Its figures come from run R10 (`runs/r10-release.rst`): `make signoff` from an empty
+build folder on 8 threads in a fresh clone at that commit, with the locked limits beside it (199 minutes), which
+rebuilt and judged release 1.1 and then ran and judged the ECO, then `make handoff` and `signoff run --release` on
+both configurations, in the same clone.
+
+**Release 1.2 is not signed off: the ECO's own goal of at most 3,942 rerouted nets is missed** (4,005), and stands in
+`signoff/pending` with its cause. `signoff run` on `signoff/grouse_crr_eco.toml` gives `SIGNOFF OPEN` with that goal
+the one open item (28 passed, the lock check applicable and passing, equivalence with the patched RTL, frozen, LVS,
+DRC, routing and slack among them), and `signoff run --release` on it fails on that row. Every own check passes on the
+ECO's final database, the rule check counts 0, 0 and 0, setup is +6.9 ps at SS (lane 3's take flag), hold +4.1 ps at
+FF, clock-pin slew 56.3 ps at TT, and `make handoff` wrote release 1.2's views, whose models pass the comparison with
+flat timing. The goal, derived from the patch in the specification (Release 1.2 as a functional ECO), counts the nets
+that the copy and the repair touch (3,160); the detailed router also reroutes some 830 untouched nets whose wires run
+over or beside the new cells. Three attempts missed it: R9 with the first patch (4,173), the new cells legalized one
+free site apart with the clock trunks held FIXED (4,005, R10), and every untouched net held FIXED, where the router
+stalled at 390 markers after seven passes. A fourth attempt after R10, which holds FIXED only the nets whose M1 and M2
+wires cross no new cell, met it in a development run (3,795) and is not in release 1.2. The development runs before
+R10 are R8 (`runs/r8-eco.rst`) and R9 (`runs/r9-eco.rst`).
+
+![Routed layout of release 1.2 in R10](runs/r10-final.png)
 
 ## Release 1.1
 
@@ -47,9 +54,11 @@ then `make handoff` and `signoff run signoff/grouse_crr.toml --release` on the s
 
 **Release 1.1 is signed off.** `signoff run` gives `SIGNOFF PASS` with the lock check applicable and passing,
 `signoff run --release` gives `SIGNOFF PASS` (29 passed, the record check included), every own check passes, the
-rule check counts 0, 0 and 0 on the routed and final databases, and `signoff/pending` is empty. The first `make signoff` from the empty folder gave `SIGNOFF FAIL`
-only because `signoff/pending` still held the clock-slew row with nothing failing under it. A run from an empty
-folder at a commit with the empty pending list has not yet been made.
+rule check counts 0, 0 and 0 on the routed and final databases, and `signoff/pending` was empty. R7's first
+`make signoff` from the empty folder gave `SIGNOFF FAIL` only because `signoff/pending` still held the clock-slew row
+with nothing failing under it. R10 rebuilt release 1.1 from an empty build folder with the pending list holding only
+the ECO's row: `SIGNOFF PASS` (28 passed) with every figure of `runs/signoff.csv` unchanged, every own check passing,
+and `signoff run --release` on `signoff/grouse_crr.toml` `SIGNOFF PASS` (29 passed).
 
 Release 1.0 is commit 604bb16, from run R6 (`runs/r6-signoff.rst`). It was not signed off: clock-pin slew at TT
 was 71.6 ps on 11 pins, and rule 1 counted 13 pieces.
@@ -97,7 +106,7 @@ script, commit and run behind each view. Each corner has two models: `grouse_crr
 `grouse_crr_<corner>_min.lib`, read with `read_liberty -min`, whose clock-to-output arcs come from early delays. The
 input checks carry the block's derates. On release 1.1's database (R7) every output group matches flat timing within
 0.001 ps in setup and hold at every corner, and inputs within 0.5 ps; `make handoff-model-check` fails on any output
-that reads more slack than flat timing. `doc/integration.rst` (Timing model) says how to read them. Generated views
+that reads more slack than flat timing; on release 1.2's database (R10) every row passed it too. `doc/integration.rst` (Timing model) says how to read them. Generated views
 are never committed.
 
 ## What is closed and what is open
@@ -132,24 +141,17 @@ Closed:
 
 Open:
 
-- Release 1.2's goal of at most 3,942 rerouted nets: 4,005 at best, after three attempts (see Release 1.2 and
-  `signoff/pending`). Holding FIXED only the nets whose wires lie clear of the new cells, or placing the new cells on
-  sites that no existing wire crosses, has not been tried.
-- Release 1.2's release run R10 and its record: one `make signoff` from an empty build folder that rebuilds release
-  1.1 and the ECO, then `make handoff` and `signoff run --release` on both configurations. With the pending row,
-  the ECO's configuration is expected to give `SIGNOFF OPEN` and its `--release` run to fail on that row.
-- No `make signoff` from an empty build folder at a commit with the empty `signoff/pending` is recorded in `runs/`
-  yet; R7's `SIGNOFF PASS` is from its second `make signoff`, which re-ran only the checks. The release run of 1.2
-  rebuilds release 1.1 that way.
+- Release 1.2's goal of at most 3,942 rerouted nets: 4,005 in R10, after three attempts (see Release 1.2 and
+  `signoff/pending`), so release 1.2 is not signed off and its `signoff run --release` fails on that row.
 - Clock-pin slew misses the 55 ps aim by 1.4 ps on two pins of one leaf, 26 by 54 um, that the tree builder made from
   a branch net with few flops (the 60 ps limit is met).
-- Hold at FF is +3.7 ps in release 1.1, non-negative but under the ECO's own 8 ps margin, on scan SI pins. The cause
-  is now known (`runs/r8-eco.rst`): the resizer inserts a buffer on each such pin and rolls it back by its slew guard,
-  which compares its own estimate of the edited net with the extracted slew before, and each rollback leaves the net
-  without wires in the session, so that the session read those pins at -10 to 0 ps. A buffer put in front of each
-  such pin before the repair gave +8.0 ps at FF on a trial of R7's routed database; no release has it yet. On the
-  ECO's database of R10's development pass, `make eco-si-hold` read 7 SI endpoints under the margin at FF (worst
-  +4.1 ps); the repair tried 15 buffers and kept none.
+- Hold at FF is +3.7 ps in release 1.1 and +4.1 ps in release 1.2, non-negative but under the ECO's own 8 ps margin,
+  on scan SI pins (`make eco-si-hold`: 7 SI endpoints under the margin on R10's ECO database). R8's record read the
+  repair's roll-backs as its slew guard; R10's record, with each attempt printed, shows the cause: the resizer judges
+  each buffer on its placement estimate of the changed net against the extraction of the rest, which reads these long
+  scan wires some 11 ps faster, so each buffer reads as a loss of hold and is rolled back (15 tried on R10's ECO
+  database, none kept). A buffer put in front of each such pin before the repair gave +8.0 ps at FF on a trial of R7's
+  routed database; no release has it yet.
 - The ECO's trunk reroute has only been tried on R6's database, where it would have been dropped with 67 router
   markers; R7 did not need it.
 - The SS slew report and the leaf slew table are reports, not checks with a limit.
