@@ -222,9 +222,9 @@ pass.
 Findings of the closure work
 ----------------------------
 
-Reading the whole sign-off runs (R3 for CL-1 to CL-4, R6 for CL-5 to CL-8, R8 for CL-9 to CL-11, R9 for CL-12 and CL-13)
-and their flow gave thirteen more findings on the block and its flow. Each names its fix, or says that it is not fixed, and the run
-or check that shows it.
+Reading the whole sign-off runs (R3 for CL-1 to CL-4, R6 for CL-5 to CL-8, R8 for CL-9 to CL-11, R9 for CL-12 and
+CL-13, R10 and R11 for CL-14) and their flow gave fourteen more findings on the block and its flow. Each names its fix, or says
+that it is not fixed, and the run or check that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +323,14 @@ or check that shows it.
      - A last stage swaps cells on the worst path from LVT to SLVT of the same size on the routed database, with no
        cell moved and no wire changed, until setup has 5 ps.
      - Run R9: the Vt stage's swaps and setup before and after in its run record.
+   * - CL-14
+     - With only the trunks held, the ECO's route also rerouted some 830 untouched nets whose pins lie beside the new
+       cells, 22 of them clock leaves, and missed the goal of at most 3,942 rerouted nets (4,005 in run R10). Holding
+       every routed net FIXED stalled at 390 router markers after seven passes.
+     - The function stage also holds FIXED every routed net none of whose M1 and M2 wires crosses a new cell, and
+       leaves the 2,468 that cross one free (``make eco-hold``).
+     - Run R11 (a development run from R7's database): 3,795 rerouted nets, 0 router violations, setup +7.3 ps at SS
+       and hold +4.1 ps at FF in ``signoff run``. No release run has it yet.
 
 FP64 minimum and maximum
 ------------------------

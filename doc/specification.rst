@@ -1107,8 +1107,11 @@ The ECO stage (``make eco-flow``) works on release 1.1's final database, and sav
    and macros are never removed.
 #. Place each new cell at the mean of its neighbours, and legalize with every start cell locked and one free site on
    each side of every new cell.
-#. Route the touched nets (those of every new cell and those that lost a load) incrementally, with the clock trunk
-   nets' wires set to FIXED, so that the router keeps them, and back to ROUTED afterwards. This first run of the steps
+#. List the routed nets to hold (``make eco-hold``, which runs the steps above once and stops): every clock trunk
+   net, and every other net none of whose M1 and M2 wires crosses a new cell (``eco/scripts/hold_nets.py``). The
+   router needs the others free to reach the new cells' pins.
+#. Route the touched nets (those of every new cell and those that lost a load) incrementally, with the held nets'
+   wires set to FIXED, so that the router keeps them, and back to ROUTED afterwards. This first run of the steps
    above is a trial (``make eco-trial``): its routed database is extracted and timed, and nothing else of it is
    kept.
 #. Repair setup and hold on the trial's extracted wires (``make eco-repair``), with every start cell and every net

@@ -8,7 +8,7 @@ ECO_START := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 ECO_NETLIST := $(ECO_BUILD)/synth/$(FLOW_TOP).v
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-cones eco-trial eco-repair eco-function eco-vt eco-final eco-gds eco-flow eco-signoff eco-verify eco-stage1 eco-si-hold
+.PHONY: eco-src eco-synth eco-cones eco-hold eco-trial eco-repair eco-function eco-vt eco-final eco-gds eco-flow eco-signoff eco-verify eco-stage1 eco-si-hold
 
 # copy the release 1.1 sources and apply the patches
 eco-src:
@@ -57,12 +57,24 @@ ECO_FUNCTION_INPUTS = --input eco/scripts/eco_function.tcl --input eco/scripts/e
   $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
   --input $(FLOW_DIR)/scripts/eco_trunk.tcl --input $(FLOW_DIR)/scripts/trunk_windows.py --input scripts/check_rules.py \
   --input $(ECO_CONES) --input $(ECO_START) --input $(FLOW_RULES) --input $(FLOW2_BUILD)/drt/guides.txt
+ECO_HOLD := $(ECO_BUILD)/hold/hold_nets.txt
 
-eco-trial: eco-cones flow-final
+# place the copied cones once, and list the routed nets to hold FIXED: every trunk net, and every other net whose M1
+# and M2 wires cross no new cell
+eco-hold: eco-cones flow-final
+	@$(FLOW_STAMP) run --name "eco hold" --stamp $(ECO_BUILD)/hold/hold.stamp \
+	  --log $(ECO_BUILD)/hold/hold.log --output $(ECO_HOLD) --input eco/scripts/hold_nets.py $(ECO_FUNCTION_INPUTS) \
+	  -- bash -c 'set -e; env $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/hold FLOW_IN=$(ECO_START) ECO_CONES=$(ECO_CONES) \
+	     ECO_EDITS= ECO_PLACE_ONLY=1 $(FLOW_OPENROAD) eco/scripts/eco_function.tcl; \
+	     openroad -exit -no_init -python eco/scripts/hold_nets.py $(ECO_START) $(ECO_BUILD)/hold/place.odb \
+	       --trunks $(ECO_BUILD)/hold/trunk_nets.txt --out $(ECO_HOLD)'
+
+eco-trial: eco-hold
 	@$(FLOW_STAMP) run --name "eco trial" --stamp $(ECO_BUILD)/trial/trial.stamp \
 	  --log $(ECO_BUILD)/trial/trial.log --output $(ECO_BUILD)/trial/route.odb \
-	  --output $(ECO_BUILD)/trial/eco_function.rpt $(ECO_FUNCTION_INPUTS) \
+	  --output $(ECO_BUILD)/trial/eco_function.rpt $(ECO_FUNCTION_INPUTS) --input $(ECO_HOLD) \
 	  -- env $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/trial FLOW_IN=$(ECO_START) ECO_CONES=$(ECO_CONES) ECO_EDITS= \
+	     ECO_HOLD_LIST=$(ECO_HOLD) \
 	     $(FLOW_OPENROAD) eco/scripts/eco_function.tcl
 
 # repair setup and hold on the trial's extracted wires, and write the changes as edits
@@ -82,8 +94,8 @@ eco-function: eco-repair
 	@$(FLOW_STAMP) run --name "eco function" --stamp $(ECO_BUILD)/function/function.stamp \
 	  --log $(ECO_BUILD)/function/function.log --output $(ECO_BUILD)/function/route.odb \
 	  --output $(ECO_BUILD)/function/eco_function.rpt --output $(ECO_BUILD)/function/removed_cells.txt \
-	  $(ECO_FUNCTION_INPUTS) --input $(ECO_BUILD)/repair/edits.tcl \
-	  -- env $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/function FLOW_IN=$(ECO_START) ECO_CONES=$(ECO_CONES) \
+	  $(ECO_FUNCTION_INPUTS) --input $(ECO_BUILD)/repair/edits.tcl --input $(ECO_HOLD) \
+	  -- env $(ECO_ENV) FLOW_OUT=$(ECO_BUILD)/function FLOW_IN=$(ECO_START) ECO_CONES=$(ECO_CONES) ECO_HOLD_LIST=$(ECO_HOLD) \
 	     ECO_EDITS=$(ECO_BUILD)/repair/edits.tcl $(FLOW_OPENROAD) eco/scripts/eco_function.tcl
 
 # mend the last setup misses on the routed database by Vt swaps of like size

@@ -181,6 +181,18 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - 54,644
      - 62.1%
      - :doc:`r10-release`
+   * - R11
+     - ECO route with every routed net whose M1 and M2 wires cross no new cell held FIXED (``make eco-hold``);
+       development run from R7's database, not from an empty folder
+     - ECO database: every check but the record passed, goals among them (3,795 rerouted nets)
+     - +7.3
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 54,644
+     - 62.1%
+     - :doc:`r11-eco-hold`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 

@@ -5,17 +5,23 @@ source [file join [file dirname [info script]] eco_route.tcl]
 set_thread_count $::env(FLOW_THREADS)
 package require json
 
-# hold the clock trunks
-# The detailed router leaves a net whose wires are FIXED as it is, so the trunk nets' wires are FIXED for this stage's
-# route and ROUTED again in the database it writes (DR-18: the clock tree is not changed). Without this, the route with
-# the repair's edits ripped up two trunk nets near new cells and left 12 pieces below M6 (rule 1), which the trunk
-# reroute did not clear. Holding every routed net FIXED as well stopped on a scan-enable pin without access (DRT-1231)
-# and then still had 3,644 markers after five passes (run R9); with the new cells a free site apart it still stalled,
-# at 390 markers after seven passes (run R10's development pass).
+# hold the untouched wires
+# The detailed router leaves a net whose wires are FIXED as it is, so the held nets' wires are FIXED for this stage's
+# route and ROUTED again in the database it writes. The held nets are every clock trunk net (DR-18: the clock tree is
+# not changed) and, with ECO_HOLD_LIST (make eco-hold), every other routed net whose M1 and M2 wires cross no new
+# cell. With the trunks alone held, the router also rerouted some 830 untouched nets beside the new cells (4,005
+# rerouted nets against the goal of 3,942); holding every routed net FIXED stalled at 390 markers after seven passes
+# (run R10). Without any held net, the route with the repair's edits ripped up two trunk nets near new cells and left
+# 12 pieces below M6 (rule 1), which the trunk reroute did not clear (run R9).
 exec openroad -exit -no_init -python [file join [file dirname [info script]] trunk_nets.py] $::env(FLOW_IN) \
     --checks $::env(FLOW_CHECKS) --out $out/trunk_nets.txt >@ stdout 2>@ stderr
+if {[info exists ::env(ECO_HOLD_LIST)] && $::env(ECO_HOLD_LIST) ne ""} {
+    set hold_list $::env(ECO_HOLD_LIST)
+} else {
+    set hold_list $out/trunk_nets.txt
+}
 exec openroad -exit -no_init -python [file join [file dirname [info script]] wire_type.py] $::env(FLOW_IN) \
-    --nets $out/trunk_nets.txt --type FIXED --out $out/start.odb --list $out/held_nets.txt >@ stdout 2>@ stderr
+    --nets $hold_list --type FIXED --out $out/start.odb --list $out/held_nets.txt >@ stdout 2>@ stderr
 load_checkpoint $out/start.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -297,6 +303,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $added] new cells placed, $moved start cells moved"
 save_checkpoint place
+# make eco-hold stops here: it reads which nets' wires cross the placed new cells
+if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY) eq "1"} {
+    puts "eco: placement only, [llength $added] new cells"
+    exit
+}
 
 # apply the timing repair's edits
 # The repair is found on this stage's first run (the trial, without edits), routed and extracted, and written as a
@@ -406,8 +417,25 @@ foreach inst $added {
 }
 lassign [route_touched [dict values $touched] function] attempts rerouted violations
 save_checkpoint route
+# a held net that the dead-gate sweep removed has nothing to set back
+set held_in [open $out/held_nets.txt]
+set present [open $out/held_present.txt w]
+set gone 0
+foreach name [split [read $held_in] "\n"] {
+    if {$name eq ""} {
+        continue
+    }
+    if {[$block findNet $name] eq "NULL"} {
+        incr gone
+        continue
+    }
+    puts $present $name
+}
+close $held_in
+close $present
+puts "eco: $gone held nets were removed with their dead gates"
 exec openroad -exit -no_init -python [file join [file dirname [info script]] wire_type.py] $out/route.odb \
-    --nets $out/held_nets.txt --type ROUTED --out $out/route.odb >@ stdout 2>@ stderr
+    --nets $out/held_present.txt --type ROUTED --out $out/route.odb >@ stdout 2>@ stderr
 
 # repair the trunk nets with pieces below M6
 lassign [repair_trunks $out/route.odb] pieces pieces_after

@@ -16,13 +16,14 @@ ECO on release 1.1's final database. Release 1.1's RTL, bench, model, constraint
 `make eco-src` applies to a copy under `build/eco/src/`. The ECO stage (`make eco-flow`, scripts in `eco/scripts/`)
 synthesizes the patched copy with release 1.1's script, copies the 265 changed registers' fan-in cones (2,341 cells)
 into release 1.1's final database, removes the 43 gates left dead, places the new cells with every start cell locked,
-routes the touched nets with the clock trunks held FIXED as a trial, finds the timing repair on the trial's extracted
-wires, copies and places again and applies the repair before one route, swaps LVT cells on the last failing paths to
-SLVT of the same layout, and fills and writes the GDS with release 1.1's final script. `signoff/grouse_crr_eco.toml` includes the locked limits unchanged, takes the patched copy's design and bench
-and the resynthesized netlist, and holds ports, pins, pin order, outline, clock tree and placement to release 1.1's
-final database in its `[frozen]` table, with goals on cells added, cells moved and nets rerouted. `make signoff`
-runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views from the ECO's database
-(`make handoff-1.1` builds release 1.1's).
+routes the touched nets with the clock trunks held FIXED (since R11, every other routed net that crosses no new cell as
+well) as a trial, finds the timing repair on the trial's extracted wires, copies and places again and applies the repair
+before one route, swaps LVT cells on the last failing paths to SLVT of the same layout, and fills and writes the GDS
+with release 1.1's final script. `signoff/grouse_crr_eco.toml` includes the locked limits unchanged, takes the patched
+copy's design and bench and the resynthesized netlist, and holds ports, pins, pin order, outline, clock tree and
+placement to release 1.1's final database in its `[frozen]` table, with goals on cells added, cells moved and nets
+rerouted. `make signoff` runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views from the ECO's
+database (`make handoff-1.1` builds release 1.1's).
 
 Release 1.2 is commit 88d7409. Its figures come from run R10 (`runs/r10-release.rst`): `make signoff` from an empty
 build folder on 8 threads in a fresh clone at that commit, with the locked limits beside it (199 minutes), which
@@ -30,18 +31,25 @@ rebuilt and judged release 1.1 and then ran and judged the ECO, then `make hando
 both configurations, in the same clone.
 
 **Release 1.2 is not signed off: the ECO's own goal of at most 3,942 rerouted nets is missed** (4,005), and stands in
-`signoff/pending` with its cause. `signoff run` on `signoff/grouse_crr_eco.toml` gives `SIGNOFF OPEN` with that goal
-the one open item (28 passed, the lock check applicable and passing, equivalence with the patched RTL, frozen, LVS,
-DRC, routing and slack among them), and `signoff run --release` on it fails on that row. Every own check passes on the
-ECO's final database, the rule check counts 0, 0 and 0, setup is +6.9 ps at SS (lane 3's take flag), hold +4.1 ps at
-FF, clock-pin slew 56.3 ps at TT, and `make handoff` wrote release 1.2's views, whose models pass the comparison with
-flat timing. The goal, derived from the patch in the specification (Release 1.2 as a functional ECO), counts the nets
-that the copy and the repair touch (3,160); the detailed router also reroutes some 830 untouched nets whose wires run
-over or beside the new cells. Three attempts missed it: R9 with the first patch (4,173), the new cells legalized one
-free site apart with the clock trunks held FIXED (4,005, R10), and every untouched net held FIXED, where the router
-stalled at 390 markers after seven passes. A fourth attempt after R10, which holds FIXED only the nets whose M1 and M2
-wires cross no new cell, met it in a development run (3,795) and is not in release 1.2. The development runs before
-R10 are R8 (`runs/r8-eco.rst`) and R9 (`runs/r9-eco.rst`).
+`signoff/pending` with its cause. `signoff run` on `signoff/grouse_crr_eco.toml` gives `SIGNOFF OPEN` with that goal the
+one open item (28 passed, the lock check applicable and passing, equivalence with the patched RTL, frozen, LVS, DRC,
+routing and slack among them), and `signoff run --release` on it fails on that row. Every own check passes on the ECO's
+final database, the rule check counts 0, 0 and 0, setup is +6.9 ps at SS (lane 3's take flag), hold +4.1 ps at FF,
+clock-pin slew 56.3 ps at TT, and `make handoff` wrote release 1.2's views, whose models pass the comparison with flat
+timing. The goal, derived from the patch in the specification (Release 1.2 as a functional ECO), counts the nets that
+the copy and the repair touch (3,160); the detailed router also reroutes some 830 untouched nets whose wires run over or
+beside the new cells. Three attempts missed it: R9 with the first patch (4,173), the new cells legalized one free site
+apart with the clock trunks held FIXED (4,005, R10), and every untouched net held FIXED, where the router stalled at 390
+markers after seven passes. A fourth attempt after R10, which holds FIXED every routed net none of whose M1 and M2 wires
+crosses a new cell, met it and is not in release 1.2. The development runs before R10 are R8 (`runs/r8-eco.rst`) and R9
+(`runs/r9-eco.rst`).
+
+Since release 1.2, the commit that records R11 (`runs/r11-eco-hold.rst`) adds that hold to the ECO's route
+(`make eco-hold`, `eco/scripts/hold_nets.py`) and empties `signoff/pending`. R11, a development run of these scripts
+from R7's database (not from an empty build folder, no `--record`), passed every check of
+`signoff/grouse_crr_eco.toml` but the record, which a development run does not write: goals 5 of 5 with 3,795
+rerouted nets, frozen, equivalence, LVS, DRC, setup +7.3 ps at SS and hold +4.1 ps at FF; every own check passed on
+its database. No release run has been made of these scripts, so release 1.2 stays R10's and is not signed off.
 
 ![Routed layout of release 1.2 in R10](runs/r10-final.png)
 
@@ -134,15 +142,18 @@ Closed:
   flat timing at every output.
 - Release 1.2's patches (RTL, model, bench with directed min/max vectors from a generator that does not use the
   model), its ECO configuration with frozen table and goals, and the ECO stage scripts in `eco/`: trial, repair as
-  edits, one route with the clock trunks held FIXED, Vt swaps, final views.
+  edits, one route with the clock trunks (since R11, every net clear of the new cells) held FIXED, Vt swaps, final
+  views.
 - The project's own checks, each seen to fail on a bad input: the scan shift simulation through every chain, clock
   skew and port registers per domain, corner and mode, floorplan and scan targets, Vt mix, the three manufacturability
   rules, the abstract's reserved tracks, a four-state reset simulation, and the flow's own stage checks.
 
 Open:
 
-- Release 1.2's goal of at most 3,942 rerouted nets: 4,005 in R10, after three attempts (see Release 1.2 and
-  `signoff/pending`), so release 1.2 is not signed off and its `signoff run --release` fails on that row.
+- Release 1.2's goal of at most 3,942 rerouted nets: 4,005 in R10, after three attempts, so release 1.2 is not
+  signed off and its `signoff run --release` fails on that row. The scripts since then meet it in R11 (3,795), and
+  the release run of them, one `make signoff` from an empty build folder followed by `make handoff` and
+  `signoff run --release` on both configurations, is open; `signoff/pending` is empty for it.
 - Clock-pin slew misses the 55 ps aim by 1.4 ps on two pins of one leaf, 26 by 54 um, that the tree builder made from
   a branch net with few flops (the 60 ps limit is met).
 - Hold at FF is +3.7 ps in release 1.1 and +4.1 ps in release 1.2, non-negative but under the ECO's own 8 ps margin,
@@ -180,7 +191,8 @@ and, outside CI, the Debian package `rumur` for the protocol models.
 |---|---|
 | `make ci` | the test command: the project's own check tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement and scan stitching, `signoff run --early` on the placed database, the floorplan and scan check, the rule check and the scan shift self-test |
 | `make signoff` | release 1.1's flow to GDS, every own check and `signoff run signoff/grouse_crr.toml --record`, with the ECO's stages beside the checks, then `make eco-signoff` |
-| `make eco-flow` | release 1.2's ECO on release 1.1's final database, each stage under `build/eco/`: patched sources, synthesis, cones, trial, repair, function, Vt swaps, final views and GDS |
+| `make eco-flow` | release 1.2's ECO on release 1.1's final database, each stage under `build/eco/`: patched sources, synthesis, cones, held nets, trial, repair, function, Vt swaps, final views and GDS |
+| `make eco-hold` | the new cells placed once, and the list of routed nets whose wires the ECO's route holds FIXED |
 | `make eco-signoff` | every own check on the ECO's final database, `signoff run signoff/grouse_crr_eco.toml --record`, clock-pin slew, `make eco-stage1` and `make eco-si-hold` |
 | `make eco-verify` | the patched model's tests and `signoff run signoff/grouse_crr_eco.toml --only lock,design,bench,mutants,coverage` (part of `make ci`) |
 | `make eco-stage1` | each lane's worst stage-1 and take-flag paths at SS, before and after the ECO |
