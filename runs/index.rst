@@ -193,6 +193,18 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - 54,644
      - 62.1%
      - :doc:`r11-eco-hold`
+   * - R12
+     - release 1.2's release run: ``make signoff`` from an empty folder at commit 1aa99cd, rebuilding release 1.1 and
+       running the ECO with R11's net hold
+     - release 1.1 ``SIGNOFF PASS``; release 1.2 ``SIGNOFF PASS`` (3,795 rerouted nets against the goal of 3,942)
+     - +7.3
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 54,644
+     - 62.1%
+     - :doc:`r12-release`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 

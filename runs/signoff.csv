@@ -24,10 +24,10 @@ grouse_crr_eco,core_area_um2,24807
 grouse_crr_eco,die_area_um2,26195.5
 grouse_crr_eco,excepted_endpoints,0
 grouse_crr_eco,exceptions,2
-grouse_crr_eco,hold_slack_ns,0.00411
+grouse_crr_eco,hold_slack_ns,0.00413
 grouse_crr_eco,period_ns,0.909
-grouse_crr_eco,power_mw,107.042
-grouse_crr_eco,setup_slack_ns,0.006915
+grouse_crr_eco,power_mw,107.041
+grouse_crr_eco,setup_slack_ns,0.007319
 grouse_crr_eco,synth_cells,44345
 grouse_crr_eco,timed_endpoints,48018
-grouse_crr_eco,wire_length_um,371419
+grouse_crr_eco,wire_length_um,371398

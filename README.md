@@ -25,33 +25,24 @@ placement to release 1.1's final database in its `[frozen]` table, with goals on
 rerouted. `make signoff` runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views from the ECO's
 database (`make handoff-1.1` builds release 1.1's).
 
-Release 1.2 is commit 88d7409. Its figures come from run R10 (`runs/r10-release.rst`): `make signoff` from an empty
-build folder on 8 threads in a fresh clone at that commit, with the locked limits beside it (199 minutes), which
+Release 1.2 is commit 1aa99cd. Its figures come from run R12 (`runs/r12-release.rst`): `make signoff` from an empty
+build folder on 8 threads in a fresh clone at that commit, with the locked limits beside it (257 minutes), which
 rebuilt and judged release 1.1 and then ran and judged the ECO, then `make handoff` and `signoff run --release` on
 both configurations, in the same clone.
 
-**Release 1.2 is not signed off: the ECO's own goal of at most 3,942 rerouted nets is missed** (4,005), and stands in
-`signoff/pending` with its cause. `signoff run` on `signoff/grouse_crr_eco.toml` gives `SIGNOFF OPEN` with that goal the
-one open item (28 passed, the lock check applicable and passing, equivalence with the patched RTL, frozen, LVS, DRC,
-routing and slack among them), and `signoff run --release` on it fails on that row. Every own check passes on the ECO's
-final database, the rule check counts 0, 0 and 0, setup is +6.9 ps at SS (lane 3's take flag), hold +4.1 ps at FF,
-clock-pin slew 56.3 ps at TT, and `make handoff` wrote release 1.2's views, whose models pass the comparison with flat
-timing. The goal, derived from the patch in the specification (Release 1.2 as a functional ECO), counts the nets that
-the copy and the repair touch (3,160); the detailed router also reroutes some 830 untouched nets whose wires run over or
-beside the new cells. Three attempts missed it: R9 with the first patch (4,173), the new cells legalized one free site
-apart with the clock trunks held FIXED (4,005, R10), and every untouched net held FIXED, where the router stalled at 390
-markers after seven passes. A fourth attempt after R10, which holds FIXED every routed net none of whose M1 and M2 wires
-crosses a new cell, met it and is not in release 1.2. The development runs before R10 are R8 (`runs/r8-eco.rst`) and R9
-(`runs/r9-eco.rst`).
+**Release 1.2 is signed off.** `signoff run` on `signoff/grouse_crr_eco.toml` gives `SIGNOFF PASS` (29 passed) with the
+lock check applicable and passing, equivalence with the patched RTL, frozen, LVS, DRC, routing, slack and the ECO's
+goals among them (3,795 rerouted nets against at most 3,942, 2,344 cells added, none moved), and `signoff run --release`
+on it gives `SIGNOFF PASS` (30 passed, the record check included). Every own check passes on the ECO's final database,
+the rule check counts 0, 0 and 0, setup is +7.3 ps at SS (lane 3's take flag), hold +4.1 ps at FF, clock-pin slew 56.3
+ps at TT, and `make handoff` wrote release 1.2's views, whose abstract and model checks pass. `signoff/pending` is
+empty. The ECO's route holds FIXED every routed net none of whose M1 and M2 wires crosses a new cell (`make eco-hold`,
+`eco/scripts/hold_nets.py`), after three attempts without that hold had missed the rerouted-net goal (R9 4,173, R10
+4,005, and every net held, where the router stalled); release 1.2's first release commit, 88d7409 (R10,
+`runs/r10-release.rst`), was not signed off for that reason. The development runs are R8 (`runs/r8-eco.rst`), R9
+(`runs/r9-eco.rst`) and R11 (`runs/r11-eco-hold.rst`).
 
-Since release 1.2, the commit that records R11 (`runs/r11-eco-hold.rst`) adds that hold to the ECO's route
-(`make eco-hold`, `eco/scripts/hold_nets.py`) and empties `signoff/pending`. R11, a development run of these scripts
-from R7's database (not from an empty build folder, no `--record`), passed every check of
-`signoff/grouse_crr_eco.toml` but the record, which a development run does not write: goals 5 of 5 with 3,795
-rerouted nets, frozen, equivalence, LVS, DRC, setup +7.3 ps at SS and hold +4.1 ps at FF; every own check passed on
-its database. No release run has been made of these scripts, so release 1.2 stays R10's and is not signed off.
-
-![Routed layout of release 1.2 in R10](runs/r10-final.png)
+![Routed layout of release 1.2 in R12](runs/r12-final.png)
 
 ## Release 1.1
 
@@ -60,13 +51,13 @@ build folder on 8 threads at commit 2cb7b74 with the locked limits beside it, th
 clone at commit f384f89, which only empties `signoff/pending`, so that only the own checks and `signoff run` ran again,
 then `make handoff` and `signoff run signoff/grouse_crr.toml --release` on the same database.
 
-**Release 1.1 is signed off.** `signoff run` gives `SIGNOFF PASS` with the lock check applicable and passing,
-`signoff run --release` gives `SIGNOFF PASS` (29 passed, the record check included), every own check passes, the
-rule check counts 0, 0 and 0 on the routed and final databases, and `signoff/pending` was empty. R7's first
-`make signoff` from the empty folder gave `SIGNOFF FAIL` only because `signoff/pending` still held the clock-slew row
-with nothing failing under it. R10 rebuilt release 1.1 from an empty build folder with the pending list holding only
-the ECO's row: `SIGNOFF PASS` (28 passed) with every figure of `runs/signoff.csv` unchanged, every own check passing,
-and `signoff run --release` on `signoff/grouse_crr.toml` `SIGNOFF PASS` (29 passed).
+**Release 1.1 is signed off.** `signoff run` gives `SIGNOFF PASS` with the lock check applicable and passing, `signoff
+run --release` gives `SIGNOFF PASS` (29 passed, the record check included), every own check passes, the rule check
+counts 0, 0 and 0 on the routed and final databases, and `signoff/pending` was empty. R7's first `make signoff` from the
+empty folder gave `SIGNOFF FAIL` only because `signoff/pending` still held the clock-slew row with nothing failing under
+it. R10 and R12 each rebuilt release 1.1 from an empty build folder: `SIGNOFF PASS` (28 passed) with every figure of
+`runs/signoff.csv` unchanged, every own check passing, and `signoff run --release` on `signoff/grouse_crr.toml` `SIGNOFF
+PASS` (29 passed).
 
 Release 1.0 is commit 604bb16, from run R6 (`runs/r6-signoff.rst`). It was not signed off: clock-pin slew at TT
 was 71.6 ps on 11 pins, and rule 1 counted 13 pieces.
@@ -106,16 +97,16 @@ three rules and every margin with its run.
 ## Hand-off views
 
 `make handoff`, after `make signoff`, writes release 1.2's views into `build/eco/handoff/` from the ECO's final
-database, and `make handoff-1.1` writes release 1.1's into `build/handoff/`: the GDS with fill, the LEF abstract (M6
-and M7 obstructions from the block's own shapes, checked at 0 shapes on reserved tracks, and a copy with M6 covered
-whole checked to fail), Liberty models in mode func at SS, TT and FF, each written in a session of its own, the
-netlist without and with physical cells, the SPEF of each corner, the SDC of each mode, and a `MANIFEST` naming the
-script, commit and run behind each view. Each corner has two models: `grouse_crr_<corner>.lib` for maximum delays and
+database, and `make handoff-1.1` writes release 1.1's into `build/handoff/`: the GDS with fill, the LEF abstract (M6 and
+M7 obstructions from the block's own shapes, checked at 0 shapes on reserved tracks, and a copy with M6 covered whole
+checked to fail), Liberty models in mode func at SS, TT and FF, each written in a session of its own, the netlist
+without and with physical cells, the SPEF of each corner, the SDC of each mode, and a `MANIFEST` naming the script,
+commit and run behind each view. Each corner has two models: `grouse_crr_<corner>.lib` for maximum delays and
 `grouse_crr_<corner>_min.lib`, read with `read_liberty -min`, whose clock-to-output arcs come from early delays. The
 input checks carry the block's derates. On release 1.1's database (R7) every output group matches flat timing within
 0.001 ps in setup and hold at every corner, and inputs within 0.5 ps; `make handoff-model-check` fails on any output
-that reads more slack than flat timing; on release 1.2's database (R10) every row passed it too. `doc/integration.rst` (Timing model) says how to read them. Generated views
-are never committed.
+that reads more slack than flat timing; on release 1.2's database (R12) every row passed it too. `doc/integration.rst`
+(Timing model) says how to read them. Generated views are never committed.
 
 ## What is closed and what is open
 
@@ -140,6 +131,8 @@ Closed:
 - Clock-pin slew at TT (56.4 ps against 60 ps) and rule 1 (0 pieces), both open in release 1.0.
 - The hand-off views, `make handoff` and `make handoff-1.1`, with an early-arc model per corner for hold that matches
   flat timing at every output.
+- Release 1.2, signed off in R12 from an empty build folder, with `signoff run --release` passing on both
+  configurations.
 - Release 1.2's patches (RTL, model, bench with directed min/max vectors from a generator that does not use the
   model), its ECO configuration with frozen table and goals, and the ECO stage scripts in `eco/`: trial, repair as
   edits, one route with the clock trunks (since R11, every net clear of the new cells) held FIXED, Vt swaps, final
@@ -150,17 +143,13 @@ Closed:
 
 Open:
 
-- Release 1.2's goal of at most 3,942 rerouted nets: 4,005 in R10, after three attempts, so release 1.2 is not
-  signed off and its `signoff run --release` fails on that row. The scripts since then meet it in R11 (3,795), and
-  the release run of them, one `make signoff` from an empty build folder followed by `make handoff` and
-  `signoff run --release` on both configurations, is open; `signoff/pending` is empty for it.
 - Clock-pin slew misses the 55 ps aim by 1.4 ps on two pins of one leaf, 26 by 54 um, that the tree builder made from
   a branch net with few flops (the 60 ps limit is met).
 - Hold at FF is +3.7 ps in release 1.1 and +4.1 ps in release 1.2, non-negative but under the ECO's own 8 ps margin,
-  on scan SI pins (`make eco-si-hold`: 7 SI endpoints under the margin on R10's ECO database). R8's record read the
+  on scan SI pins (`make eco-si-hold`: 8 SI endpoints under the margin on R12's ECO database). R8's record read the
   repair's roll-backs as its slew guard; R10's record, with each attempt printed, shows the cause: the resizer judges
   each buffer on its placement estimate of the changed net against the extraction of the rest, which reads these long
-  scan wires some 11 ps faster, so each buffer reads as a loss of hold and is rolled back (15 tried on R10's ECO
+  scan wires some 11 ps faster, so each buffer reads as a loss of hold and is rolled back (15 tried on R12's ECO
   database, none kept). A buffer put in front of each such pin before the repair gave +8.0 ps at FF on a trial of R7's
   routed database; no release has it yet.
 - The ECO's trunk reroute has only been tried on R6's database, where it would have been dropped with 67 router
