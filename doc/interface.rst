@@ -7,8 +7,9 @@ returns the eight reduced beats on the transmit stream. Answers leave in the ord
 page gives what you see at the ports and in the configuration space, and the outcome wherever two packets meet on one
 operation or one resource.
 
-The page describes release 1.2. Release 1.1 differs only in that it has no FP64 minimum or maximum, as the sections
-Configuration write and Arithmetic state.
+The page describes release 1.2. Release 1.1 differs in two ways. It has no FP64 minimum or maximum, as the sections
+Configuration write and Arithmetic state, and it can hold ``rx_ready`` low longer after a pause of the sender, as Flow
+control states.
 
 Ports
 -----
@@ -626,9 +627,17 @@ The block lowers ``rx_ready`` in these cases, and never loses or overwrites a pa
 - For one cycle at the first ``host_clk`` edge after a host reset, if a core reset ended while the host domain was in
   reset, so that the staging phase can be aligned to ``host_clk`` again.
 
+With one tag free and no packet arriving, ``rx_ready`` is high in every second cycle, because a first beat accepted
+while it is high would leave no tag for a first beat at the next edge.
+
 A request waits for a read credit, never for the transmit side. Result beats reserve transmit credits in ring order, so
 a one-beat answer is never overtaken by a later result, and a later result never takes the credits that an earlier
 answer needs.
+
+In release 1.1, ``rx_ready`` also stays low when the sender has paused just ahead of a request's last beat and the next
+packet would find no tag or read credit, and when 63 tags are in use after a pause, until a tag or a read credit
+frees. The last beat, or the packet that would take the 64th tag, then waits for an answer to leave or for the read
+queue to drain.
 
 Resets
 ------

@@ -1095,14 +1095,18 @@ signs it off with its own configuration.
 The RTL, model and testbench changes are patches in ``eco/patches/``. ``make eco-src`` copies the sources, the
 testbench, the model and the tests to ``build/eco/src`` and applies the patches there, and ``make eco-synth``
 synthesizes the patched copy with the synthesis script of release 1.1. The RTL patch changes the match unit's
-configuration check, which then accepts FP64 with operator 1 or 2, and the lane as described in Reduction array.
+configuration check, which then accepts FP64 with operator 1 or 2, the lane as described in Reduction array, and the
+parser's receive look-ahead, which counts a beat at the next edge only while ``rx_ready`` admits it (see Tags and
+ordering). The model patch makes the same change to the match pipeline model, whose sender never pauses inside a
+request, so the model reaches the same states with and without it.
 
 The ECO stage (``make eco-flow``) works on release 1.1's final database, and saves a database after each step:
 
 #. List the fan-in cone of each changed register in the new netlist, back to registers, macros and ports
    (``eco/scripts/eco_cones.py``, with the register names in ``eco/changed_registers.txt``).
 #. Copy the cone cells into the database, connect their inputs to the nets of the start registers of the same names,
-   and move each changed register's D pin to its new cone.
+   or to an input port's net behind its input and hold buffers, and move each changed register's D pin to its new
+   cone.
 #. Remove the gates that then drive nothing, walking back from the registers' old D inputs. Registers, clock cells
    and macros are never removed.
 #. Place each new cell at the mean of its neighbours, and legalize with every start cell locked and one free site on
@@ -1127,11 +1131,12 @@ The ECO stage (``make eco-flow``) works on release 1.1's final database, and sav
    through the cell under 8 ps is undone. No cell moves and no wire changes.
 #. Fill and write the final views with release 1.1's final script, and write the GDS.
 
-The patch changes 265 registers (64 second-candidate bits, the take flag and the stage-1 datatype register in each
-lane, and the match unit's configuration check). Their cones hold 2,341 cells with 541 inputs: 571 to 598 cells a lane
-and 6 in the match unit. The cone is larger than the 350 cells a lane first estimated, because the synthesized compare
-uses about 125 XNOR gates for the key and about 90 buffers for its control and fanout. Only 43 cells of release 1.1 go
-dead, because most gates of its compare also feed other logic of the lane, which stays.
+The patch changes 266 registers (64 second-candidate bits, the take flag and the stage-1 datatype register in each lane,
+the match unit's configuration check and ``rx_ready``). Their cones hold 2,525 cells with 581 inputs: 581 to 614 cells a
+lane, 6 in the match unit and 115 for ``rx_ready``. The cone is larger than the 350 cells a lane first estimated,
+because the synthesized compare uses about 125 XNOR gates for the key and about 90 buffers for its control and fanout.
+Only 43 cells of the lanes and the match unit go dead, because most gates of the lanes' compare also feed other logic of
+the lane, which stays. The old look-ahead of ``rx_ready`` leaves 53 more, so 96 cells of release 1.1 are removed.
 
 The ECO has its own sign-off configuration, ``signoff/grouse_crr_eco.toml``, which includes the limits of release 1.1
 unchanged. It uses the patched copy's design and bench, and takes the resynthesized netlist as the synthesis netlist,
@@ -1149,11 +1154,11 @@ clock tree and placement to release 1.1's final database, with only the removed 
      - 0
      - Every start cell stays locked.
    * - ``cells_added``
-     - 4,682
-     - Twice the 2,341 cells of the copied cones, which leaves room for the repair's buffers and resized cells.
+     - 5,050
+     - Twice the 2,525 cells of the copied cones, which leaves room for the repair's buffers and resized cells.
    * - ``nets_rerouted``
-     - 3,942
-     - The copy touches the output net of each of the 2,341 cone cells, the 541 input nets that gain loads, the old D
-       net of each of the 265 registers, and at most one net for each register that loses a load to a dead gate
-       (3,412 in all). The repair may add a buffer for each changed register, which adds a net and touches one (530
+     - 4,170
+     - The copy touches the output net of each of the 2,525 cone cells, the 581 input nets that gain loads, the old D
+       net of each of the 266 registers, and at most one net for each register that loses a load to a dead gate
+       (3,638 in all). The repair may add a buffer for each changed register, which adds a net and touches one (532
        more). Every other target is that of release 1.1, including rules 1 to 3 at zero on the ECO's final database.

@@ -12,3 +12,6 @@ u_array.g_full.g_lane[[]*[]].*.u_lane.u_int64_alu.second_taken_reg
 
 # stage-1 datatype register: the integer path
 u_array.g_full.g_lane[[]*[]].*.u_lane.g_dtype[[]1[]].dtype_reg
+
+# receive ready: the look-ahead counts the next edge's beat only while rx_ready admits it
+rx_ready_reg

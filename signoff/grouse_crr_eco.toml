@@ -117,17 +117,22 @@ except = [
     "_67504_", "_67618_", "_67619_", "_67620_", "_67621_", "_67622_", "_67623_", "_67624_", "_67638_", "_67803_",
     "_67804_", "_67805_", "_67806_", "_67807_", "_67808_", "_67809_", "_67822_", "_67888_", "_67889_", "_67890_",
     "_67891_", "_67892_", "_67893_", "_67894_", "_68713_", "_68714_", "_68715_", "_68716_", "_68717_", "_68718_",
-    "_68719_", "hold10210", "hold9915"
+    "_68719_", "_68973_", "_68974_", "_68975_", "_68976_", "_68977_", "_68978_", "_68979_", "_68980_", "_68981_",
+    "_68982_", "_68983_", "_68984_", "_68985_", "_68986_", "_68987_", "_68988_", "_68989_", "_68990_", "_68991_",
+    "_68992_", "_68993_", "_68994_", "_68995_", "_68996_", "_68997_", "_68998_", "_68999_", "_69000_", "_69001_",
+    "_69002_", "_69003_", "_69004_", "_69005_", "_69006_", "_69007_", "_69008_", "_69009_", "_69010_", "_69011_",
+    "_69012_", "_69013_", "_69014_", "_69015_", "_69016_", "_69017_", "_69018_", "_69019_", "_69020_", "_69021_",
+    "_69022_", "_69023_", "_69024_", "_69025_", "hold10210", "hold9915"
 ]
 reason = """The excepted cells are the gates and hold buffers that fed only the changed registers' old D inputs in release \
 1.1. The ECO moves those inputs to the copied cones, so the cells drive nothing and are removed (eco/scripts/eco_function.tcl \
 lists them in removed_cells.txt)."""
 
 # ECO goals, derived in the specification (Release 1.2 as a functional ECO)
-# The cones of the 265 changed registers hold 2,341 cells with 541 inputs.
+# The cones of the 266 changed registers hold 2,525 cells with 581 inputs.
 [[goal]]
 figure = "cells_added"
-max = 4682
+max = 5050
 
 [[goal]]
 figure = "cells_moved"
@@ -135,4 +140,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3942
+max = 4170

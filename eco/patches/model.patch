@@ -46,6 +46,38 @@ diff -ruN a/model/crr_model.py b/model/crr_model.py
          context.armed = (context.address & 0xFF) == 0 and context.peer_count <= 64 and valid_operator
          if not context.armed:
              self.invalid_writes = self._count(self.invalid_writes)
+diff -ruN a/model/murphi/crr_match_pipeline.m b/model/murphi/crr_match_pipeline.m
+--- a/model/murphi/crr_match_pipeline.m
++++ b/model/murphi/crr_match_pipeline.m
+@@ -205,6 +205,7 @@
+     next_credits: 0..READ_QUEUE+2;
+     next_host_reset: boolean;
+     remaining: 0..REQUEST_BEATS-1;
++    old_ready: boolean;
+   begin
+     clear_write(now);
+     clear_stage(next_read);
+@@ -398,6 +399,7 @@
+ 
+     -- receive stream
+     remaining := beats_left;
++    old_ready := rx_ready;
+     unknown_first := rx_ready & beats_left = 0;
+     if beats_left > 0 & rx_ready then
+       beats_left := beats_left - 1;
+@@ -409,9 +411,10 @@
+     endif;
+ 
+     -- registered rx_ready
+-    -- The beat accepted at this edge is not decoded yet, so it may take a tag that is not counted.
++    -- The beat accepted at this edge is not decoded yet, so it may take a tag that is not counted. A request's last
++    -- beat that the present rx_ready does not admit is still to come, so the next beat cannot be a first beat.
+     rx_ready := true;
+-    if remaining <= 1 then
++    if remaining = 0 | (remaining = 1 & old_ready) then
+       if TAGS - next_live < 1 + ((unknown_first & !BUG_READY_MARGIN) ? 1 : 0) then
+         rx_ready := false;
+       endif;
 diff -ruN a/model/test_crr_model.py b/model/test_crr_model.py
 --- a/model/test_crr_model.py
 +++ b/model/test_crr_model.py

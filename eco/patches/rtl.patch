@@ -1,3 +1,40 @@
+diff -ruN a/rtl/crr_ingress.sv b/rtl/crr_ingress.sv
+--- a/rtl/crr_ingress.sv
++++ b/rtl/crr_ingress.sv
+@@ -236,9 +236,11 @@
+     assign credit_reserve = accept && request_first && !host_in_reset;
+     assign packet_credit = credit_reserve;
+ 
+-    // Receive ready looks two beats ahead, because a beat can arrive at the edge that computes rx_ready and another
+-    // at the next one. Two first beats can take two tags but only one read credit, since a request is eight beats.
++    // Receive ready looks ahead over the beats that can come before it takes effect: the beat at the next edge, which
++    // the present rx_ready admits, or the beat held in the input register, and then the beat that the new value admits.
++    // Two first beats can take two tags but only one read credit, since a request is eight beats.
+     logic [3:0]                remaining;
++    logic                      ahead;
+     logic [SEQUENCE_WIDTH-1:0] tail_next;
+     logic [SEQUENCE_WIDTH-1:0] tags_used;
+     logic                      tags_one;
+@@ -258,6 +260,7 @@
+         end
+     end
+ 
++    assign ahead = rx_ready || hold;
+     assign tail_next = tag_tail + (accept && takes_tag);
+     assign tags_used = tail_next - tag_head;
+     assign tags_one = tags_used < TAGS;
+@@ -265,9 +268,9 @@
+     assign credit_left = host_in_reset || read_credits > {2'b00, credit_reserve};
+ 
+     always_comb begin
+-        if (remaining >= 4'd2) begin
++        if (remaining >= 4'd2 || (remaining == 4'd1 && !ahead)) begin
+             ready_next = 1'b1;
+-        end else if (remaining == 4'd1) begin
++        end else if (remaining == 4'd1 || !ahead) begin
+             ready_next = tags_one && credit_left;
+         end else begin
+             ready_next = tags_two && credit_left;
 diff -ruN a/rtl/crr_int64_alu.sv b/rtl/crr_int64_alu.sv
 --- a/rtl/crr_int64_alu.sv
 +++ b/rtl/crr_int64_alu.sv

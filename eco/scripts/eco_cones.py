@@ -55,8 +55,13 @@ def net_key(bit):
 cone = set()
 boundary = {}
 owners = collections.defaultdict(set)
-work = [(cells[name]["connections"]["D"][0], re.match(r"u_array\.g_full\.g_lane\[\d+\]|u_\w+", name).group(0))
-        for name in registers]
+# A register that drives an output port takes the port's name at the top, and is its own group.
+def unit_of(name):
+    match = re.match(r"u_array\.g_full\.g_lane\[\d+\]|u_\w+", name)
+    return match.group(0) if match else name
+
+
+work = [(cells[name]["connections"]["D"][0], unit_of(name)) for name in registers]
 seen = set()
 while work:
     bit, unit = work.pop()

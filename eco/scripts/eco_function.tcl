@@ -67,6 +67,38 @@ dict for {key entry} [dict get $cones boundary] {
             }
             dict set nets $key [$iterm getNet]
         }
+        port {
+            set name [dict get $entry port]
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                set bterm [$block findBTerm "$name\[[dict get $entry index]\]"]
+            }
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "eco: port $name has no net in the start database"
+            }
+
+            # Follow the port's input and hold buffers to its first fanout, where its other loads sit, so that the
+            # port keeps its one load.
+            set net [$bterm getNet]
+            while 1 {
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend loads $iterm
+                    }
+                }
+                if {[llength $loads] != 1} {
+                    break
+                }
+                set buffer [[lindex $loads 0] getInst]
+                if {![string match {BUF*} [[$buffer getMaster] getName]] && ![string match {HB*} [[$buffer getMaster] getName]]} {
+                    break
+                }
+                set net [[$buffer findITerm Y] getNet]
+            }
+            puts "eco: port $name joins the cone at net [$net getName]"
+            dict set nets $key $net
+        }
         constant {
             dict set constants $key [dict get $entry value]
         }

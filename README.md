@@ -44,6 +44,28 @@ empty. The ECO's route holds FIXED every routed net none of whose M1 and M2 wire
 
 ![Routed layout of release 1.2 in R12](runs/r12-final.png)
 
+### Since release 1.2: the receive look-ahead
+
+The commit after R12's record mends the parser's receive look-ahead as release 1.2's one RTL change, in
+`eco/patches/rtl.patch`. `rx_ready`'s look-ahead counted a beat at the next edge even while `rx_ready` was already low,
+so after a pause of the sender it waited for a tag and a read credit for a packet that could not yet arrive: a
+request's last beat waited for `axi_arready` or for an answer to leave, and the 64th tag went unused. The patch
+counts that beat only while `rx_ready` admits it, or while a beat is held in the input register. The bench patch adds
+three cases to `test=ring_full` (the last read credit, the last tag and the 64th tag, after pauses of one to four
+cycles, on both phases of `host_clk`), which fail on release 1.2's RTL and pass on the mended one; the bench keeps
+its twelve runs, the most that `signoff` allows. The model patch makes the same change to the match pipeline model,
+which reaches the same 5,210,916 states with and without it, because its sender never pauses inside a request.
+Release 1.1 keeps the old behaviour.
+
+The ECO is derived again from the new patch: 266 changed registers (`rx_ready_reg` added), 2,525 cone cells with 581
+inputs, 96 dead cells (the frozen table's exceptions), and goals of at most 5,050 added cells and 4,170 rerouted
+nets, derived in the specification. `make eco-verify` passes on it (lock, design, bench, mutants 27 of 30 and 18 of
+20, coverage). The core reset input joins the `rx_ready` cone behind its port buffers. **Its layout is open**: the
+first ECO run of this patch stopped in the trial route with DRT-1231 on an untouched scan-enable pin, and the
+attempt after it, which started from the stopped route's half-done wires, stalled at 1,921 markers over the lanes'
+cones; the ECO's route now clears the touched nets again after such a stop, and that run had not ended when this
+commit was made. Until it is laid out and signed off, release 1.2 stays commit 1aa99cd, without the mend.
+
 ## Release 1.1
 
 Release 1.1 is commit b68ee9c. Its figures come from run R7 (`runs/r7-signoff.rst`): `make signoff` from an empty
@@ -120,7 +142,8 @@ Closed:
   faults that each fail.
 - The Python reference model and the 4096 reduction vectors it writes.
 - The full RTL at `LANES` = 4, with all nine macros behind wrappers and the kit's ICG behind a clock-gate wrapper.
-- The self-checking testbench: twelve runs, all passing. Four mutant survivors of R3's draw are now caught by three
+- The self-checking testbench: twelve runs, all passing (release 1.2's bench patch adds the receive look-ahead cases
+  to `test=ring_full`). Four mutant survivors of R3's draw are now caught by three
   new steps of `test=host_reset`; the other five cannot be seen at a port in a zero-delay simulation, and the logic
   that no output reads is named as a finding (`runs/mutants-survivors.rst`).
 - Constraints for modes func and shift.
@@ -143,6 +166,8 @@ Closed:
 
 Open:
 
+- The layout and sign-off of the receive look-ahead mend (release 1.2's one RTL change after 1aa99cd): the ECO of
+  the new patch, `make eco-signoff` on its database, `make handoff` and `signoff run --release`.
 - Clock-pin slew misses the 55 ps aim by 1.4 ps on two pins of one leaf, 26 by 54 um, that the tree builder made from
   a branch net with few flops (the 60 ps limit is met).
 - Hold at FF is +3.7 ps in release 1.1 and +4.1 ps in release 1.2, non-negative but under the ECO's own 8 ps margin,
