@@ -9,7 +9,7 @@ PLACED_DB := build/flow/place/place.odb
 JOBS ?= 8
 
 .PHONY: all test ci function early check-place check-rules check-scan selftest model signoff own-checks run-own-checks \
-  clock-slew leaf-slew \
+  clock-slew leaf-slew crossings \
   own-scan own-clocks own-clocks-test own-rules own-floorplan own-vt own-xprop
 
 all: flow-place
@@ -108,6 +108,12 @@ SLEW_SIGNOFF ?= build/signoff/full
 
 clock-slew:
 	bash scripts/report_clock_slew.sh $(FINAL)/$(FLOW_TOP).odb $(SLEW_SIGNOFF)/parasitics $(CHECKS)/clock_slew
+
+# bound the offset between the clock pins by the crossings' slack at SS and FF, on each release's final database
+crossings:
+	bash scripts/report_crossings.sh $(FINAL)/$(FLOW_TOP).odb build/signoff/full/parasitics $(CHECKS)/crossings/1.1
+	bash scripts/report_crossings.sh $(ECO_FINAL)/$(FLOW_TOP).odb build/signoff/eco/parasitics $(CHECKS)/crossings/1.2
+	bash scripts/test_report_crossings.sh $(FINAL)/$(FLOW_TOP).odb build/signoff/full/parasitics $(CHECKS)/crossings/test
 
 # tabulate each leaf's slew at SS, the clock tree stage's estimate against the sign-off extraction
 leaf-slew:

@@ -246,10 +246,31 @@ coincides with a rising edge of ``core_clk``. The block times the two clocks tog
 domains on ordinary timed paths of one core period with no synchronizer. Any offset between the two rising edges at
 the block's pins therefore comes straight out of those paths.
 
-You must balance the insertion delays of both clocks from the generator to the block's pins, so that their rising edges
-are aligned at the pins within the chip's skew budget. Inside the block the host tree is balanced to the core tree
-within 30 ps. The block does not need a particular phase of the divider at reset, because it finds the phase from its
-own host-domain register.
+You must balance the insertion delays of both clocks from the generator to the block's pins, so that ``host_clk``
+reaches its pin no more than 13.9 ps before and no more than 9.0 ps after ``core_clk``, at every corner. These bounds
+are the worst hold slack of the crossings at SS and FF on each release's final database (``make crossings``), with
+the constraints' own uncertainty of 8 ps for hold and 25 ps for setup already taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``host_clk`` early, at most
+     - ``host_clk`` late, at most
+   * - 1.1
+     - 14.4 ps (FF, ``fifo_data[578]_reg`` to ``host_data[66]_reg``)
+     - 9.0 ps (FF, ``queue_address[103]_reg`` to ``axi_araddr[31]_reg``)
+   * - 1.2
+     - 13.9 ps (FF, the same path)
+     - 9.2 ps (FF, the same path)
+
+A late ``host_clk`` takes its offset from the setup of paths into ``core_clk`` (209 ps at SS) and the hold of paths
+into ``host_clk``, an early one from the hold of paths into ``core_clk`` and the setup of paths into ``host_clk``
+(290 ps at SS). The hand-off timing models hold no internal path, so chip-level timing never checks these paths
+against the real offset. The 80 ps of skew that the block allows within one domain is not a budget for this offset.
+
+Inside the block the host tree is balanced to the core tree within 30 ps. The block does not need a particular phase of
+the divider at reset, because it finds the phase from its own host-domain register.
 
 Both clock pins are on M7 at the centre of the north edge, so that your clock trunk on M6 and M7 reaches them without
 leaving those layers. ``core_clk`` stands on the M7 track with ``k mod 4 = 2`` nearest 0.75 um west of the edge's
@@ -308,3 +329,7 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Each chain lies within one clock domain,
 so the block needs no lockup latch.
+
+To time shift mode flat in OpenSTA or OpenROAD, hold ``scan_en`` at 1 on the flops' SE pins and leave the clock gates'
+SE pins free. A case value of 1 at a gate's SE pin stops its clock, and the flops behind it lose their checks without
+a warning.

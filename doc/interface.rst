@@ -356,7 +356,7 @@ Each counter saturates at 65,535 and is cleared by the core reset. The context m
 are never cleared. Until an operation's first configuration write, word A reads back with bit 63 clear and the other
 bits undefined, and word B is undefined. After a core reset, words A and B keep their last values, with bit 63 of
 word A clear. A counter read leaves out its own framing error, if it has one. A request answered with ``HOST_RESET``
-counts in no counter.
+counts in neither the duplicate nor the rejected counter.
 
 Processing order
 ----------------
@@ -388,7 +388,7 @@ A request is checked against its operation's context in this order:
      - one-beat answer ``BAD_PEER``, bitmap unchanged, rejected counter incremented
    * - peer's bit already set
      - duplicate, dropped with no answer and no host read, duplicate counter incremented
-   * - host domain in reset at the request's first beat or at its decision
+   * - host domain in reset at the edge that accepts the request's first beat or at the second edge after it
      - one-beat answer ``HOST_RESET``, bitmap unchanged
    * - otherwise
      - accepted: the peer's bit is set, one host read is issued, and eight result beats are answered
@@ -608,10 +608,13 @@ Latency and throughput
 When nothing waits ahead of it, a request raises ``axi_arvalid`` within eight ``core_clk`` cycles of the edge at which
 its first beat is accepted.
 
-With a host read latency of up to 439 ns (483 ``core_clk`` cycles), ``axi_arready`` and ``axi_rvalid`` never stalled,
-and transmit credits never exhausted, the block accepts one beat per cycle and sends one result beat per cycle,
-282 Gb/s. Each tag lives about 29 cycles outside the host read, so 64 tags cover that latency. Beyond it, ``rx_ready``
-falls while all tags are in use, and the rate follows the host. Nothing is lost at any rate.
+With a host read latency of up to 474 ``core_clk`` cycles (431 ns) from the AR handshake to the first R handshake,
+``axi_arready`` and ``axi_rvalid`` never stalled, and transmit credits never exhausted, the block accepts a stream of
+requests at one beat per cycle and sends one result beat per cycle, 282 Gb/s. Each tag is in use for about 28 cycles
+besides the host read, and about 10 more cycles of tag turnaround and ``rx_ready`` look-ahead pass before it is
+taken again, so 64 tags of eight beats cover that latency. A configuration read or a packet of reserved kind holds a
+tag as a request does, so mixed traffic covers less latency. Beyond the bound, ``rx_ready`` falls while all tags are
+in use, and the rate follows the host. Nothing is lost at any rate.
 
 Flow control
 ------------
@@ -622,10 +625,14 @@ The block lowers ``rx_ready`` in these cases, and never loses or overwrites a pa
 - A request has no read credit, because the read queue is full (``axi_arready`` low) or the core has not yet received
   its credits after a core reset.
 - A one-beat answer, or a result beat, waits for transmit credits, and the tags fill behind it.
-- A core reset is in progress, or ended in the previous cycle. The first beat after a core reset can be accepted at
-  the second edge after ``core_rst_n`` is sampled high.
+- A core reset is in progress, or ended in the previous cycle. When no read from before the reset is outstanding, the
+  first beat after a core reset is accepted at the third or fourth edge after the first edge that samples
+  ``core_rst_n`` high, by the phase of ``host_clk``.
 - For one cycle at the first ``host_clk`` edge after a host reset, if a core reset ended while the host domain was in
   reset, so that the staging phase can be aligned to ``host_clk`` again.
+
+Inside a request, ``rx_ready`` falls for lack of a tag or read credit for one cycle at most: after the first beat of a
+request that takes the last free tag, and before the last beat when the sender has paused ahead of it.
 
 With one tag free and no packet arriving, ``rx_ready`` is high in every second cycle, because a first beat accepted
 while it is high would leave no tag for a first beat at the next edge.
@@ -660,9 +667,10 @@ After the reset every operation is unarmed, so you must write each operation's c
 Host reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``host_rst_n`` is low, ``axi_arvalid`` and ``axi_rready`` are low. The host interconnect must be reset with
-``host_rst_n``, so every read outstanding when the reset starts is ended and returns no more data. The read queue is
-emptied, and the core's read credits are restored when the reset ends.
+``axi_arvalid`` and ``axi_rready`` are low from the first ``host_clk`` edge that samples ``host_rst_n`` low to the first
+edge that samples it high. The host interconnect must be reset with ``host_rst_n``, so every read outstanding when the
+reset starts is ended and returns no more data. The read queue is emptied, and the core's read credits are restored when
+the reset ends.
 
 The core domain goes on and answers every tag in ring order. Configuration packets and reserved kinds are not
 affected by a host reset. For requests:
@@ -673,12 +681,12 @@ affected by a host reset. For requests:
   case the answer is a normal result. Reads return in order, so at most one tag is part-way into the array at a host
   reset.
 - A tag whose host read was issued or queued, with no host beat in the array, gets the one-beat ``HOST_RESET`` answer.
-- A request whose first beat arrives while the host domain is in reset, or that is decided while it is, gets the
-  one-beat ``HOST_RESET`` answer and needs no read credit. It does not set its peer's bit.
+- A request gets the one-beat ``HOST_RESET`` answer and needs no read credit when the host domain is in reset at the
+  edge that accepts its first beat or at the second edge after it. It does not set its peer's bit.
 
-The host domain counts as in reset from the second ``host_clk`` edge at which ``host_rst_n`` is sampled low to the
-second edge at which it is sampled high. A request whose first beat arrives up to two host cycles after the release
-can therefore still get ``HOST_RESET``.
+The host domain counts as in reset from the second ``host_clk`` edge at which ``host_rst_n`` is sampled low, included,
+to the second edge at which it is sampled high, excluded. A request whose first beat arrives up to two host cycles after
+the release can therefore still get ``HOST_RESET``.
 
 An accepted request answered with ``HOST_RESET`` keeps its peer's bit, so a retry from that peer is a duplicate until
 you write the operation's context again.

@@ -539,10 +539,13 @@ When nothing waits ahead of it, a request's first beat is accepted at core edge 
 a host register loaded at core edge 5 or 6, whichever is a host rising edge (see Match pipeline). A request therefore
 reaches the host read port within six core cycles, two inside the limit of eight.
 
-At full rate a new request arrives every eight cycles, and each tag lives about 29 core cycles outside the host read
-(27 with the first four-stage adder, two more with the six-stage one). The 64 tags, of eight beats each, hold 512
-cycles of traffic, so they cover a host read latency of up to 512 - 29 = 483 core cycles, or 439 ns. Beyond that the rate follows the host. The sustained workload runs with a host latency of 300
-core cycles, 185 cycles inside the bound.
+At full rate a new request arrives every eight cycles. A tag is in use from its request's first beat to its last
+result beat, about 28 core cycles besides the host read, and about 10 more cycles of tag turnaround and ``rx_ready``
+look-ahead pass before the ring can give it out again. The 64 tags, of eight beats each, hold 512 cycles of traffic,
+so they cover a host read latency of up to 512 - 28 - 10 = 474 core cycles, or 431 ns, from the AR handshake to the
+first R handshake. Beyond that the rate follows the host. The bound is for a stream of requests, because a
+configuration read or a packet of reserved kind holds a tag as a request does, so mixed traffic covers less latency.
+The sustained workload runs with a host latency of 300 core cycles, 174 cycles inside the bound.
 
 Floorplan
 ---------
@@ -904,9 +907,11 @@ The models pass only with the following rules, which the match unit and the pack
 - Words A and B are written in the decide cycle of the packet that changes them, both in the same cycle.
   Forwarding from the write of the current cycle and of the cycle before is then sufficient, and the plan's
   third stage of forwarding is redundant. The armed flops are read in the decide stage and need no forwarding.
-- ``rx_ready`` is never lowered in the middle of a request for lack of tags or credits. When the next beat can
-  be a first beat, it is lowered if the free tags after the current edge are fewer than one plus the first
-  beat that may be accepted at that edge, or if the host domain is out of reset and no read credit is left.
+- Inside a request, ``rx_ready`` falls for lack of a tag or read credit for one cycle at most: after the first beat
+  of a request that takes the last free tag, and before the last beat when the sender has paused ahead of it. When
+  the next beat can be a first beat, it is lowered if the free tags after the current edge are fewer than one plus
+  the first beat that may be accepted at that edge, or if the host domain is out of reset and no read credit is
+  left.
   The credit condition holds for every packet kind, because the kind of the next packet is not yet known.
 - A configuration read writes its header word at the decide stage, and the packetizer reads it no earlier than
   the next cycle.

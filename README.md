@@ -213,6 +213,7 @@ and, outside CI, the Debian package `rumur` for the protocol models.
 | `make eco-si-hold` | the hold repair on the ECO's scan inputs, read again on sign-off's SS and FF parasitics with the resizer's journal and each tried buffer |
 | `make handoff` | release 1.2's hand-off views into `build/eco/handoff/` from the ECO's final database (GDS, LEF abstract and its reserved-track check, Liberty per corner with an early-arc model for hold, netlists, SPEF, SDC, manifest); `make handoff-1.1` writes release 1.1's into `build/handoff/` |
 | `make clock-slew` | clock-pin slew at TT and SS with sign-off's extraction, after `make signoff` |
+| `make crossings` | the worst setup and hold slack of the paths between `core_clk` and `host_clk` at SS and FF on each release's final database, the clock-pin offset they allow, and the report's self-test with `host_clk` 600 ps late, after `make signoff` |
 | `make leaf-slew` | each clock leaf's slew at SS, the tree stage's estimate against sign-off's extraction, after `make signoff` |
 | `make flow-final` | the flow to GDS alone, each stage saved under `build/flow/` and `build/flow2/` |
 | `make flow-place` | synthesis, rule set-up, floorplan, power grid, taps and placement |
