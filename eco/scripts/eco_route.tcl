@@ -82,16 +82,6 @@ proc route_touched {nets label} {
                 incr rerouted
             }
         }
-
-        # Clear the touched nets again after a stop, because the router leaves their half-done wires behind, and
-        # a route that starts from them does not converge.
-        if {$failed} {
-            foreach net $nets {
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
         puts "eco: attempt $attempt [expr {$failed ? "stopped on" : "left markers on"}] [llength $blamed] nets;\
             their wires removed, routing again"
     }
