@@ -62,11 +62,11 @@ inputs, 96 dead cells (the frozen table's exceptions), and goals of at most 5,05
 derived in the specification. `make eco-verify` passes on it (lock, design, bench, mutants 27 of 30 and 18 of 20,
 coverage). The core reset input joins the `rx_ready` cone behind its port buffers. **Its layout is open**: both ECO runs
 of this patch stopped in the trial route with DRT-1231 on `fifo_data[252]_reg/SE`, a pin of an untouched scan-enable net
-more than 6 um from any new cell, and the attempt after the stop, with that net's wires removed, stalled at 1,921
-markers spread over the lanes' cones (M2 end-of-line keep-out and shorts), where the first attempt had reached 2,083
-after two passes. A second run that cleared the touched nets' wires again before the retry gave the same marker counts
-(12,040, 4,032 and 3,472) over the three passes it ran before it was stopped, so that change was taken back. Until it is
-laid out and signed off, release 1.2 stays commit 1aa99cd, without the mend.
+(`net4267`) that the route holds FIXED, more than 6 um from any new cell, and the attempt after the stop, with that
+net's wires removed, stalled at 1,921 markers spread over the lanes' cones (M2 end-of-line keep-out and shorts), where
+the first attempt had reached 2,083 after two passes. A second run that cleared the touched nets' wires again before the
+retry gave the same marker counts (12,040, 4,032 and 3,472) over the three passes it ran before it was stopped, so that
+change was taken back. Until it is laid out and signed off, release 1.2 stays commit 1aa99cd, without the mend.
 
 ## Release 1.1
 
