@@ -53,6 +53,7 @@ ECO_ENV = FLOW_KIT=$(FLOW_KIT) FLOW_RULES=$(FLOW_RULES) FLOW_TOP=$(FLOW_TOP) FLO
 # The function stage runs twice on the same placed cones: a trial without edits, routed and extracted for the repair,
 # and the final run, which applies the repair's edits before its one route.
 ECO_FUNCTION_INPUTS = --input eco/scripts/eco_function.tcl --input eco/scripts/eco_route.tcl \
+  --input eco/scripts/eco_route_attempt.tcl \
   --input eco/scripts/trunk_nets.py --input eco/scripts/wire_type.py \
   $(addprefix --input ,$(FLOW_STAGE_SCRIPTS)) \
   --input $(FLOW_DIR)/scripts/eco_trunk.tcl --input $(FLOW_DIR)/scripts/trunk_windows.py --input scripts/check_rules.py \

@@ -447,8 +447,13 @@ foreach inst $added {
         }
     }
 }
-lassign [route_touched [dict values $touched] function] attempts rerouted violations
-save_checkpoint route
+lassign [route_touched [dict values $touched] function] attempts rerouted violations routed
+if {$routed eq ""} {
+    save_checkpoint route
+} else {
+    file copy -force $routed $out/route.odb
+    puts "stage: wrote $out/route.odb, the routed database of the last route attempt"
+}
 # a held net that the dead-gate sweep removed has nothing to set back
 set held_in [open $out/held_nets.txt]
 set present [open $out/held_present.txt w]
