@@ -330,7 +330,16 @@ that it is not fixed, and the run or check that shows it.
      - The function stage also holds FIXED every routed net none of whose M1 and M2 wires crosses a new cell, and
        leaves the 2,468 that cross one free (``make eco-hold``).
      - Run R11 (a development run from R7's database): 3,795 rerouted nets, 0 router violations, setup +7.3 ps at SS
-       and hold +4.1 ps at FF in ``signoff run``. No release run has it yet.
+       and hold +4.1 ps at FF in ``signoff run``; runs R12 and R13, both signed off.
+   * - CL-15
+     - With the look-ahead patch, the first route attempt of the trial and of the function stage stops in pass 2 with
+       DRT-1231 on ``fifo_data[252]_reg/SE`` (a held scan-enable net, away from every new cell). A second
+       ``detailed_route`` in the same session, without that net's wires, does not read the database again and
+       stalled at 1,921 markers.
+     - Every route attempt after the first runs in a session of its own (``eco/scripts/eco_route_attempt.tcl``), on
+       the database written before the first attempt, with the wires of every net stopped on removed. Why the pin
+       loses its access point is not known.
+     - Run R13: each stage's second attempt routed with 0 markers; 4,077 rerouted nets against the goal of 4,170.
 
 FP64 minimum and maximum
 ------------------------

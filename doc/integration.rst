@@ -247,7 +247,7 @@ domains on ordinary timed paths of one core period with no synchronizer. Any off
 the block's pins therefore comes straight out of those paths.
 
 You must balance the insertion delays of both clocks from the generator to the block's pins, so that ``host_clk``
-reaches its pin no more than 13.9 ps before and no more than 9.0 ps after ``core_clk``, at every corner. These bounds
+reaches its pin no more than 14.0 ps before and no more than 9.0 ps after ``core_clk``, at every corner. These bounds
 are the worst hold slack of the crossings at SS and FF on each release's final database (``make crossings``), with
 the constraints' own uncertainty of 8 ps for hold and 25 ps for setup already taken:
 
@@ -261,12 +261,12 @@ the constraints' own uncertainty of 8 ps for hold and 25 ps for setup already ta
      - 14.4 ps (FF, ``fifo_data[578]_reg`` to ``host_data[66]_reg``)
      - 9.0 ps (FF, ``queue_address[103]_reg`` to ``axi_araddr[31]_reg``)
    * - 1.2
-     - 13.9 ps (FF, the same path)
-     - 9.2 ps (FF, the same path)
+     - 14.0 ps (FF, the same path)
+     - 9.3 ps (FF, the same path)
 
 A late ``host_clk`` takes its offset from the setup of paths into ``core_clk`` (209 ps at SS) and the hold of paths
 into ``host_clk``, an early one from the hold of paths into ``core_clk`` and the setup of paths into ``host_clk``
-(290 ps at SS). The hand-off timing models hold no internal path, so chip-level timing never checks these paths
+(284 ps at SS). The hand-off timing models hold no internal path, so chip-level timing never checks these paths
 against the real offset. The 80 ps of skew that the block allows within one domain is not a budget for this offset.
 
 Inside the block the host tree is balanced to the core tree within 30 ps. The block does not need a particular phase of

@@ -205,6 +205,18 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - 54,644
      - 62.1%
      - :doc:`r12-release`
+   * - R13
+     - release 1.2 with the receive look-ahead mend: ``make eco-flow`` and ``make eco-signoff`` at commit f67fba3 on
+       R12's release 1.1 database, each route attempt after the first in a session of its own
+     - release 1.2 ``SIGNOFF PASS`` (4,077 rerouted nets against the goal of 4,170)
+     - +9.1
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 54,775
+     - 62.1%
+     - :doc:`r13-lookahead`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 

@@ -19,15 +19,15 @@ grouse_crr_eco,bench_cycles,3524
 grouse_crr_eco,bench_steady_end_ns,2988.9
 grouse_crr_eco,bench_steady_start_ns,834
 grouse_crr_eco,bench_throughput_gbps,281.63
-grouse_crr_eco,cell_area_um2,8303.08
+grouse_crr_eco,cell_area_um2,8314.78
 grouse_crr_eco,core_area_um2,24807
 grouse_crr_eco,die_area_um2,26195.5
 grouse_crr_eco,excepted_endpoints,0
 grouse_crr_eco,exceptions,2
-grouse_crr_eco,hold_slack_ns,0.00413
+grouse_crr_eco,hold_slack_ns,0.004133
 grouse_crr_eco,period_ns,0.909
-grouse_crr_eco,power_mw,107.041
-grouse_crr_eco,setup_slack_ns,0.007319
-grouse_crr_eco,synth_cells,44345
+grouse_crr_eco,power_mw,107.08
+grouse_crr_eco,setup_slack_ns,0.009145
+grouse_crr_eco,synth_cells,44404
 grouse_crr_eco,timed_endpoints,48018
-grouse_crr_eco,wire_length_um,371398
+grouse_crr_eco,wire_length_um,372276

@@ -4,69 +4,49 @@ Grouse-CRR is the collective reduction responder of an HPC fabric NIC. It takes 
 network port, each carrying a 256-byte operand segment, reads the matching segment from host memory over AXI4,
 reduces the two element by element (sum, minimum or maximum of FP64 or INT64, with FP64 minimum and maximum from
 release 1.2), and returns the results in request order on a credit-based transmit stream. The block, `grouse_crr`, is
-one flat level on ASAP7 for a 1.1 GHz core clock, with about 43,000 standard cells after synthesis (44,345 in
+one flat level on ASAP7 for a 1.1 GHz core clock, with about 43,000 standard cells after synthesis (44,404 in
 release 1.2) and nine SRAM macros, under three manufacturability rules on clock layers, cell padding and reserved
 M6/M7 tracks.
 
 ## Release 1.2
 
-Release 1.2 adds FP64 minimum and maximum (IEEE 754-2019 order, the canonical NaN for any NaN operand) as a functional
-ECO on release 1.1's final database. Release 1.1's RTL, bench, model, constraints and scripts are unchanged, so that
-`make` still rebuilds and signs off release 1.1. The RTL, model and bench changes are patches in `eco/patches/`, which
-`make eco-src` applies to a copy under `build/eco/src/`. The ECO stage (`make eco-flow`, scripts in `eco/scripts/`)
-synthesizes the patched copy with release 1.1's script, copies the 265 changed registers' fan-in cones (2,341 cells)
-into release 1.1's final database, removes the 43 gates left dead, places the new cells with every start cell locked,
-routes the touched nets with the clock trunks held FIXED (since R11, every other routed net that crosses no new cell as
-well) as a trial, finds the timing repair on the trial's extracted wires, copies and places again and applies the repair
-before one route, swaps LVT cells on the last failing paths to SLVT of the same layout, and fills and writes the GDS
-with release 1.1's final script. `signoff/grouse_crr_eco.toml` includes the locked limits unchanged, takes the patched
-copy's design and bench and the resynthesized netlist, and holds ports, pins, pin order, outline, clock tree and
-placement to release 1.1's final database in its `[frozen]` table, with goals on cells added, cells moved and nets
-rerouted. `make signoff` runs release 1.1 and then the ECO, and `make handoff` builds release 1.2's views from the ECO's
-database (`make handoff-1.1` builds release 1.1's).
+Release 1.2 adds FP64 minimum and maximum (IEEE 754-2019 order, the canonical NaN for any NaN operand), and its
+receive look-ahead counts a beat at the next edge only while `rx_ready` admits it or a beat is held in the input
+register, so that a pause of the sender inside a request no longer holds `rx_ready` low for a read credit or a tag
+(interface, Flow control). Both are a functional ECO on release 1.1's final database. Release 1.1's RTL, bench, model,
+constraints and scripts are unchanged, so that `make` still rebuilds and signs off release 1.1, which keeps the old
+look-ahead. The RTL, model and bench changes are patches in `eco/patches/`, which `make eco-src` applies to a copy
+under `build/eco/src/`; the bench patch adds the directed minimum and maximum vectors and, in `test=ring_full`, the
+look-ahead's three cases (the last read credit, the last tag and the 64th tag, after pauses of one to four cycles, on
+both phases of `host_clk`), and the bench keeps its twelve runs, the most that `signoff` allows. The ECO stage (`make
+eco-flow`, scripts in `eco/scripts/`) synthesizes the patched copy with release 1.1's script, copies the 266 changed
+registers' fan-in cones (2,525 cells) into release 1.1's final database, removes the 96 gates left dead, places the new
+cells with every start cell locked, routes the touched nets with the clock trunks and every other routed net that
+crosses no new cell held FIXED (`make eco-hold`) as a trial, finds the timing repair on the trial's extracted wires,
+copies and places again and applies the repair before one route, swaps LVT cells on the last failing paths to SLVT of
+the same layout, and fills and writes the GDS with release 1.1's final script. A route attempt that the router stops
+is followed by one in a session of its own, without the wires of the nets it stopped on. `signoff/grouse_crr_eco.toml`
+includes the locked limits unchanged, takes the patched copy's design and bench and the resynthesized netlist, and
+holds ports, pins, pin order, outline, clock tree and placement to release 1.1's final database in its `[frozen]`
+table, with goals on cells added, cells moved and nets rerouted. `make signoff` runs release 1.1 and then the ECO, and
+`make handoff` builds release 1.2's views from the ECO's database (`make handoff-1.1` builds release 1.1's).
 
-Release 1.2 is commit 1aa99cd. Its figures come from run R12 (`runs/r12-release.rst`): `make signoff` from an empty
-build folder on 8 threads in a fresh clone at that commit, with the locked limits beside it (257 minutes), which
-rebuilt and judged release 1.1 and then ran and judged the ECO, then `make handoff` and `signoff run --release` on
-both configurations, in the same clone.
+Release 1.2 is commit f67fba3. Its figures come from run R13 (`runs/r13-lookahead.rst`): `make eco-flow`, `make
+eco-signoff`, `make handoff` and `signoff run --release` at that commit on 8 threads, on release 1.1's database of R12
+(`runs/r12-release.rst`: `make signoff` from an empty build folder at commit 1aa99cd; no input of release 1.1 has
+changed since).
 
-**Release 1.2 is signed off.** `signoff run` on `signoff/grouse_crr_eco.toml` gives `SIGNOFF PASS` (29 passed) with the
-lock check applicable and passing, equivalence with the patched RTL, frozen, LVS, DRC, routing, slack and the ECO's
-goals among them (3,795 rerouted nets against at most 3,942, 2,344 cells added, none moved), and `signoff run --release`
-on it gives `SIGNOFF PASS` (30 passed, the record check included). Every own check passes on the ECO's final database,
-the rule check counts 0, 0 and 0, setup is +7.3 ps at SS (lane 3's take flag), hold +4.1 ps at FF, clock-pin slew 56.3
-ps at TT, and `make handoff` wrote release 1.2's views, whose abstract and model checks pass. `signoff/pending` is
-empty. The ECO's route holds FIXED every routed net none of whose M1 and M2 wires crosses a new cell (`make eco-hold`,
-`eco/scripts/hold_nets.py`), after three attempts without that hold had missed the rerouted-net goal (R9 4,173, R10
-4,005, and every net held, where the router stalled); release 1.2's first release commit, 88d7409 (R10,
-`runs/r10-release.rst`), was not signed off for that reason. The development runs are R8 (`runs/r8-eco.rst`), R9
-(`runs/r9-eco.rst`) and R11 (`runs/r11-eco-hold.rst`).
+**Release 1.2 is signed off.** `signoff run` on `signoff/grouse_crr_eco.toml` gives `SIGNOFF PASS` (29 passed) with
+the lock check applicable and passing, equivalence with the patched RTL, frozen, LVS, DRC, routing, slack and the
+ECO's goals among them (4,077 rerouted nets against at most 4,170, 2,528 cells added, none moved), and `signoff run
+--release` on it gives `SIGNOFF PASS` (30 passed, the record check included). Every own check passes on the ECO's
+final database, the rule check counts 0, 0 and 0, setup is +9.1 ps at SS (lane 0's take flag), hold +4.1 ps at FF,
+clock-pin slew 56.3 ps at TT, and `make handoff` wrote release 1.2's views, whose abstract and model checks pass.
+`signoff/pending` is empty. Earlier commits of release 1.2 lack the look-ahead mend: 1aa99cd (R12), signed off, and
+88d7409 (R10, `runs/r10-release.rst`), which missed the rerouted-net goal. The development runs are R8
+(`runs/r8-eco.rst`), R9 (`runs/r9-eco.rst`) and R11 (`runs/r11-eco-hold.rst`).
 
-![Routed layout of release 1.2 in R12](runs/r12-final.png)
-
-### Since release 1.2: the receive look-ahead
-
-The commit after R12's record mends the parser's receive look-ahead as release 1.2's one RTL change, in
-`eco/patches/rtl.patch`. `rx_ready`'s look-ahead counted a beat at the next edge even while `rx_ready` was already low,
-so after a pause of the sender it waited for a tag and a read credit for a packet that could not yet arrive: a
-request's last beat waited for `axi_arready` or for an answer to leave, and the 64th tag went unused. The patch
-counts that beat only while `rx_ready` admits it, or while a beat is held in the input register. The bench patch adds
-three cases to `test=ring_full` (the last read credit, the last tag and the 64th tag, after pauses of one to four
-cycles, on both phases of `host_clk`), which fail on release 1.2's RTL and pass on the mended one; the bench keeps
-its twelve runs, the most that `signoff` allows. The model patch makes the same change to the match pipeline model,
-which reaches the same 5,210,916 states with and without it, because its sender never pauses inside a request.
-Release 1.1 keeps the old behaviour.
-
-The ECO is derived again from the new patch: 266 changed registers (`rx_ready_reg` added), 2,525 cone cells with 581
-inputs, 96 dead cells (the frozen table's exceptions), and goals of at most 5,050 added cells and 4,170 rerouted nets,
-derived in the specification. `make eco-verify` passes on it (lock, design, bench, mutants 27 of 30 and 18 of 20,
-coverage). The core reset input joins the `rx_ready` cone behind its port buffers. **Its layout is open**: both ECO runs
-of this patch stopped in the trial route with DRT-1231 on `fifo_data[252]_reg/SE`, a pin of an untouched scan-enable net
-(`net4267`) that the route holds FIXED, more than 6 um from any new cell, and the attempt after the stop, with that
-net's wires removed, stalled at 1,921 markers spread over the lanes' cones (M2 end-of-line keep-out and shorts), where
-the first attempt had reached 2,083 after two passes. A second run that cleared the touched nets' wires again before the
-retry gave the same marker counts (12,040, 4,032 and 3,472) over the three passes it ran before it was stopped, so that
-change was taken back. Until it is laid out and signed off, release 1.2 stays commit 1aa99cd, without the mend.
+![Routed layout of release 1.2 in R13](runs/r13-final.png)
 
 ## Release 1.1
 
@@ -129,7 +109,7 @@ commit and run behind each view. Each corner has two models: `grouse_crr_<corner
 `grouse_crr_<corner>_min.lib`, read with `read_liberty -min`, whose clock-to-output arcs come from early delays. The
 input checks carry the block's derates. On release 1.1's database (R7) every output group matches flat timing within
 0.001 ps in setup and hold at every corner, and inputs within 0.5 ps; `make handoff-model-check` fails on any output
-that reads more slack than flat timing; on release 1.2's database (R12) every row passed it too. `doc/integration.rst`
+that reads more slack than flat timing; on release 1.2's database (R13) every row passed it too. `doc/integration.rst`
 (Timing model) says how to read them. Generated views are never committed.
 
 ## What is closed and what is open
@@ -156,8 +136,9 @@ Closed:
 - Clock-pin slew at TT (56.4 ps against 60 ps) and rule 1 (0 pieces), both open in release 1.0.
 - The hand-off views, `make handoff` and `make handoff-1.1`, with an early-arc model per corner for hold that matches
   flat timing at every output.
-- Release 1.2, signed off in R12 from an empty build folder, with `signoff run --release` passing on both
-  configurations.
+- Release 1.2 with the receive look-ahead mend, signed off in R13 at commit f67fba3 on R12's release 1.1 database,
+  with `signoff run --release` passing on its configuration (R12 rebuilt release 1.1 from an empty build folder and
+  passed `signoff run --release` on both configurations).
 - Release 1.2's patches (RTL, model, bench with directed min/max vectors from a generator that does not use the
   model), its ECO configuration with frozen table and goals, and the ECO stage scripts in `eco/`: trial, repair as
   edits, one route with the clock trunks (since R11, every net clear of the new cells) held FIXED, Vt swaps, final
@@ -168,15 +149,16 @@ Closed:
 
 Open:
 
-- The layout and sign-off of the receive look-ahead mend (release 1.2's one RTL change after 1aa99cd): the ECO of
-  the new patch, `make eco-signoff` on its database, `make handoff` and `signoff run --release`.
+- Each route of the ECO stops once: its first attempt ends in pass 2 with DRT-1231 on `fifo_data[252]_reg/SE`, a pin
+  of a scan-enable net (`net4267`) that the route holds FIXED, away from every new cell, and only the attempt in a
+  session of its own routes (R13). Why the router loses that pin's access point was not found.
 - Clock-pin slew misses the 55 ps aim by 1.4 ps on two pins of one leaf, 26 by 54 um, that the tree builder made from
   a branch net with few flops (the 60 ps limit is met).
 - Hold at FF is +3.7 ps in release 1.1 and +4.1 ps in release 1.2, non-negative but under the ECO's own 8 ps margin,
-  on scan SI pins (`make eco-si-hold`: 8 SI endpoints under the margin on R12's ECO database). R8's record read the
+  on scan SI pins (`make eco-si-hold`: 5 SI endpoints under the margin on R13's ECO database). R8's record read the
   repair's roll-backs as its slew guard; R10's record, with each attempt printed, shows the cause: the resizer judges
   each buffer on its placement estimate of the changed net against the extraction of the rest, which reads these long
-  scan wires some 11 ps faster, so each buffer reads as a loss of hold and is rolled back (15 tried on R12's ECO
+  scan wires some 11 ps faster, so each buffer reads as a loss of hold and is rolled back (16 tried on R13's ECO
   database, none kept). A buffer put in front of each such pin before the repair gave +8.0 ps at FF on a trial of R7's
   routed database; no release has it yet.
 - The ECO's trunk reroute has only been tried on R6's database, where it would have been dropped with 67 router
