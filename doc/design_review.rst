@@ -337,8 +337,8 @@ that it is not fixed, and the run or check that shows it.
        ``detailed_route`` in the same session, without that net's wires, does not read the database again and
        stalled at 1,921 markers.
      - Every route attempt after the first runs in a session of its own (``eco/scripts/eco_route_attempt.tcl``), on
-       the database written before the first attempt, with the wires of every net stopped on removed. Why the pin
-       loses its access point is not known.
+       the database written before the first attempt, with the wires of every net stopped on removed. Why the
+       router's pass 2 finds no access point of that pin inside its worker is not known.
      - Run R13: each stage's second attempt routed with 0 markers; 4,077 rerouted nets against the goal of 4,170.
 
 FP64 minimum and maximum

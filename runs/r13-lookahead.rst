@@ -140,8 +140,10 @@ What failed or went unchecked
 -----------------------------
 
 - Each route of the ECO still stops once: the first attempt of the trial and of the function stage ends in pass 2 with
-  DRT-1231 on ``fifo_data[252]_reg/SE``, and only the attempt in a session of its own routes. Why the router loses
-  that pin's access point, on a net it holds and away from every new cell, was not found. Each stop costs about seven
+  DRT-1231 on ``fifo_data[252]_reg/SE``, and only the attempt in a session of its own routes. In the router's source
+  as the public code index holds it (not checked to be the installed version), DRT-1231 is raised when a routing
+  worker holds a pin none of whose access points lies inside its route box; why pass 2 builds such a worker around
+  this pin, on a net the route holds and away from every new cell, was not found. Each stop costs about seven
   minutes.
 - The rerouted nets (4,077) lie 93 under the goal of 4,170, closer than R12's 147.
 - Hold on scan inputs stays under the ECO's own 8 ps margin (+4.1 ps at FF, non-negative); no fix is in either release.

@@ -151,7 +151,9 @@ Open:
 
 - Each route of the ECO stops once: its first attempt ends in pass 2 with DRT-1231 on `fifo_data[252]_reg/SE`, a pin
   of a scan-enable net (`net4267`) that the route holds FIXED, away from every new cell, and only the attempt in a
-  session of its own routes (R13). Why the router loses that pin's access point was not found.
+  session of its own routes (R13). In the router's source as the public code index holds it (not checked to be the
+  installed version), DRT-1231 is raised when a routing worker holds a pin none of whose access points lies inside
+  its route box; why pass 2 builds such a worker around this pin was not found.
 - Clock-pin slew misses the 55 ps aim by 1.4 ps on two pins of one leaf, 26 by 54 um, that the tree builder made from
   a branch net with few flops (the 60 ps limit is met).
 - Hold at FF is +3.7 ps in release 1.1 and +4.1 ps in release 1.2, non-negative but under the ECO's own 8 ps margin,
