@@ -217,6 +217,18 @@ placement check (cells without fill and taps, utilization with taps and macros).
      - 54,775
      - 62.1%
      - :doc:`r13-lookahead`
+   * - R14
+     - release 1.2's release run: ``make signoff`` from an empty folder at commit f67fba3, rebuilding release 1.1 and
+       running the ECO with the look-ahead mend
+     - release 1.1 ``SIGNOFF PASS``; release 1.2 ``SIGNOFF PASS`` (4,077 rerouted nets against the goal of 4,170)
+     - +9.1
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 54,775
+     - 62.1%
+     - :doc:`r14-release`
 
 Cell counts at the first synthesis of the final RTL (``make synth-count``, same flow as P4):
 

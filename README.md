@@ -31,10 +31,11 @@ holds ports, pins, pin order, outline, clock tree and placement to release 1.1's
 table, with goals on cells added, cells moved and nets rerouted. `make signoff` runs release 1.1 and then the ECO, and
 `make handoff` builds release 1.2's views from the ECO's database (`make handoff-1.1` builds release 1.1's).
 
-Release 1.2 is commit f67fba3. Its figures come from run R13 (`runs/r13-lookahead.rst`): `make eco-flow`, `make
-eco-signoff`, `make handoff` and `signoff run --release` at that commit on 8 threads, on release 1.1's database of R12
-(`runs/r12-release.rst`: `make signoff` from an empty build folder at commit 1aa99cd; no input of release 1.1 has
-changed since).
+Release 1.2 is commit f67fba3. Its figures come from run R14 (`runs/r14-release.rst`): `make signoff` from an empty
+build folder on 8 threads in a fresh clone at that commit, with the locked limits beside it (265 minutes), which
+rebuilt and judged release 1.1 and then ran and judged the ECO, then `make handoff` and `signoff run --release` on both
+configurations, in the same clone. Run R13 (`runs/r13-lookahead.rst`), the ECO's layout at that commit on R12's
+release 1.1 database, gave the same figures, and its record gives the ECO's stages and worst paths.
 
 **Release 1.2 is signed off.** `signoff run` on `signoff/grouse_crr_eco.toml` gives `SIGNOFF PASS` (29 passed) with
 the lock check applicable and passing, equivalence with the patched RTL, frozen, LVS, DRC, routing, slack and the
@@ -59,7 +60,7 @@ then `make handoff` and `signoff run signoff/grouse_crr.toml --release` on the s
 run --release` gives `SIGNOFF PASS` (29 passed, the record check included), every own check passes, the rule check
 counts 0, 0 and 0 on the routed and final databases, and `signoff/pending` was empty. R7's first `make signoff` from the
 empty folder gave `SIGNOFF FAIL` only because `signoff/pending` still held the clock-slew row with nothing failing under
-it. R10 and R12 each rebuilt release 1.1 from an empty build folder: `SIGNOFF PASS` (28 passed) with every figure of
+it. R10, R12 and R14 each rebuilt release 1.1 from an empty build folder: `SIGNOFF PASS` (28 passed) with every figure of
 `runs/signoff.csv` unchanged, every own check passing, and `signoff run --release` on `signoff/grouse_crr.toml` `SIGNOFF
 PASS` (29 passed).
 
@@ -109,8 +110,8 @@ commit and run behind each view. Each corner has two models: `grouse_crr_<corner
 `grouse_crr_<corner>_min.lib`, read with `read_liberty -min`, whose clock-to-output arcs come from early delays. The
 input checks carry the block's derates. On release 1.1's database (R7) every output group matches flat timing within
 0.001 ps in setup and hold at every corner, and inputs within 0.5 ps; `make handoff-model-check` fails on any output
-that reads more slack than flat timing; on release 1.2's database (R13) every row passed it too. `doc/integration.rst`
-(Timing model) says how to read them. Generated views are never committed.
+that reads more slack than flat timing; on release 1.2's database (R13 and R14) every row passed it too.
+`doc/integration.rst` (Timing model) says how to read them. Generated views are never committed.
 
 ## What is closed and what is open
 
@@ -136,9 +137,8 @@ Closed:
 - Clock-pin slew at TT (56.4 ps against 60 ps) and rule 1 (0 pieces), both open in release 1.0.
 - The hand-off views, `make handoff` and `make handoff-1.1`, with an early-arc model per corner for hold that matches
   flat timing at every output.
-- Release 1.2 with the receive look-ahead mend, signed off in R13 at commit f67fba3 on R12's release 1.1 database,
-  with `signoff run --release` passing on its configuration (R12 rebuilt release 1.1 from an empty build folder and
-  passed `signoff run --release` on both configurations).
+- Release 1.2 with the receive look-ahead mend, signed off in R14 at commit f67fba3 from an empty build folder, with
+  `signoff run --release` passing on both configurations.
 - Release 1.2's patches (RTL, model, bench with directed min/max vectors from a generator that does not use the
   model), its ECO configuration with frozen table and goals, and the ECO stage scripts in `eco/`: trial, repair as
   edits, one route with the clock trunks (since R11, every net clear of the new cells) held FIXED, Vt swaps, final
