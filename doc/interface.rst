@@ -626,8 +626,9 @@ The block lowers ``rx_ready`` in these cases, and never loses or overwrites a pa
   its credits after a core reset.
 - A one-beat answer, or a result beat, waits for transmit credits, and the tags fill behind it.
 - A core reset is in progress, or ended in the previous cycle. When no read from before the reset is outstanding, the
-  first beat after a core reset is accepted at the third or fourth edge after the first edge that samples
-  ``core_rst_n`` high, by the phase of ``host_clk``.
+  first beat after a core reset is accepted at the third edge after the first edge that samples ``core_rst_n`` high,
+  or at the fourth when that edge is also a ``host_clk`` edge, and at the second when the host domain is in reset at
+  that edge.
 - For one cycle at the first ``host_clk`` edge after a host reset, if a core reset ended while the host domain was in
   reset, so that the staging phase can be aligned to ``host_clk`` again.
 
